@@ -1,0 +1,196 @@
+=================
+sws design review
+=================
+
+The architecture plan was reviewed against the requirements before design
+work, by working concrete cases through it and recomputing its budgets. Every
+finding below is fixed in the specification and the reference model, or stands
+with its reason. No requirement was eased.
+
+In the status column, written means that the test or check is in the
+repository, and planned means that it does not exist yet and covers nothing
+until it does. Bench runs are made by ``signoff run signoff/sws.toml --only
+bench`` with the named test, and results are recorded in runs/.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 27 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - R1
+     - All 22 stages halve, so a filtered copy is the input / 2048. A
+       full-scale plane wave returns with a peak of about 16, and the 12-bit
+       correlator input holds only -1, 0 or 1, at any input amplitude.
+     - serious
+     - None in the design, because the requirements fix the formats. The
+       specification states the weakness, and halving in the forward transform
+       only is an open question with the customer.
+     - ``python3 model/check_model.py`` and the case generator print the
+       histogram of correlator inputs for every case (right_k8, both_waves)
+     - histogram written, a record only
+   * - R2
+     - At each change of dimension the last reads of one pass and the writes of
+       the previous 7 cycles share a bank with the first reads of the next pass
+       (a read and a write on one bank in one cycle for 7 cycles).
+     - serious
+     - The sequencer drains 7 cycles at every change of pass. The transform
+       takes 11,292 cycles, inside its 11,300.
+     - R2 assertion in ``sws_sram``, active in every bench run over whole rows
+       (test=row, test=random, test=workload)
+     - assertion written, bench planned
+   * - R3
+     - At 5 or 6 lanes a pair takes 192 cycles of correlation, and sequential
+       peak picking and compounding about 250. Results are lost, or the row
+       runs past its limit of 19,100 cycles at 6 lanes.
+     - serious
+     - Peak picking and compounding finish a pair within one pair's
+       correlation time at the chosen lane count, with an assertion against a
+       pair arriving while busy.
+     - R3 assertion in the peak/compound unit, test=workload printing
+       row_cycles at the chosen ``CORR_LANES``
+     - planned
+   * - R4
+     - C0^2 = E_p E_q gives 4096, which wraps to 0 in Q0.12. A silent frame or
+       an empty band gives 0/0, which a restoring divider returns as 4095.
+     - moderate
+     - Saturation at 4095, a zero divisor gives 0, both weights zero give t = 0
+       with valid = 0, band_lo > band_hi is an empty band.
+     - cases conf_saturate, silent, band_inverted, test=confidence,
+       test=band
+     - cases written, bench planned
+   * - R5
+     - The bank address {p[4:1], j[4:1]} lacks p[0], the sign of k.
+       Positions 2 (k = +8) and 3 (k = -8) share an address, so a mask taken
+       from it swaps their copies.
+     - moderate
+     - The bin is formed from the sequencer's full indices and the word half.
+     - case right_k8 (real part zero within rounding), model check of the mask
+     - case and model check written, bench planned
+   * - R6
+     - With toggle request and acknowledge, a core reset alone after one update
+       loads the settings again, and after two updates keeps the defaults while
+       the ring reads back the written band.
+     - serious
+     - Four-phase level handshake started by the core once a row, both sides
+       idle low, so either reset alone ends a transfer.
+     - test=settings, test=core_reset, test=ring_reset, test=both_resets,
+       test=handshake_reset
+     - planned
+   * - R7
+     - W64^16 = (0, -32768). Negating it for the inverse gives -32768 again, so
+       every inverse butterfly that needs +j uses -j.
+     - serious
+     - Conjugation by changing the signs of the cross terms, +1.0 stored as
+       32767.
+     - model check of the inverse against a floating-point inverse, case
+       bin_f16
+     - model check and case written, bench planned
+   * - R8
+     - A 0.3 ns lead on the A_CLK pins plus 0.45 ns of register skew is
+       0.75 ns, over the 0.6 ns limit, and the lead clears no input hold
+       (A_DIN hold 1.03 ns at slow).
+     - serious
+     - No lead. Skew is measured over every ``clk`` sink including A_CLK. One
+       or two delay cells on each SRAM input, 450 to 900 cells, counted in the
+       repair allowance.
+     - sign-off setup and hold at the slow and fast corners, SRAM pins
+       included, and insertion and skew over every ``clk`` sink
+     - planned
+   * - R9
+     - A complex 16x16 multiply has 1,024 partial-product bits against 288 in a
+       2,600-cell correlator lane, so a butterfly lane is nearer 6,000 cells
+       than 3,500, which moves the lane count and the outline.
+     - moderate
+     - Lane estimate 6,000. The butterfly lane is synthesized alone first, and
+       ``CORR_LANES`` and the planned size follow the first full synthesis.
+     - trial synthesis record runs/butterfly_trial.rst, then the full
+       synthesis cell count in runs/
+     - planned
+   * - R10
+     - The input-bank channel was both a placement row and a keep-out.
+       Registers in the band would sit up to 1,150 um from A_DOUT, whose load
+       limit of 0.064 pF allows about 350 um of wire.
+     - serious
+     - The channel is a placement region for the input-bank registers, their
+       hold cells and the ring. Only halos and the W0/W1 gap stay free.
+     - scripts/check_floorplan.py in CI, sign-off's electrical check on the I0
+       and I1 A_DOUT pins
+     - planned
+   * - R11
+     - Two strips and the W0/W1 gap need 1,749 um. A 3:2 core at 53% is
+       narrower than that when the cell area is below about 522,000 um2, 25%
+       under the planned 700,000 um2.
+     - moderate
+     - The outline stays 3:2 at 53%, and the floorplan changes at RTL freeze
+       (for example input-bank data over W0 and W1 on Metal5 and TopMetal1).
+     - scripts/check_floorplan.py at the measured area, global-route overflow
+       at the gap
+     - planned
+
+Second reading of the plan
+==========================
+
+A second reading of the plan worked six more cases through it. Each fix below
+is in the specification and in the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 20 10
+
+   * - id
+     - case
+     - fix
+     - test
+     - status
+   * - S1
+     - A wave seen in both copies gives a negative lag in one direction and a
+       positive lag in the other, so the compounded time of a well-measured
+       wave comes out near zero.
+     - The left-going time is negated, so a positive time is the travel time in
+       the direction of propagation for both copies.
+     - case both_waves
+     - case written, bench planned
+   * - S2
+     - The confidence floor was carried through the ring but changed no
+       result.
+     - A direction whose confidence is below the floor gets weight zero,
+       equality passes, and both weights zero give t = 0 with valid = 0.
+     - cases floor_below, floor_equal, floor_above, test=confidence
+     - cases written, bench planned
+   * - S3
+     - A beat accepted in the cycle in which the hold takes effect was not
+       written, because the input writes were held with the row engine.
+     - The input stream and its input-bank writes are outside the hold, and a
+       beat accepted after the buffer fills is kept in a skid register.
+     - test=backpressure, test=workload with random backpressure on both
+       streams
+     - planned
+   * - S4
+     - A ring reset while the core loads the settings could hand the core a mix
+       of old bits and reset values.
+     - The core loads only from a snapshot register that has no reset and
+       changes only when the ring answers a request.
+     - test=ring_reset, test=handshake_reset
+     - planned
+   * - S5
+     - A negative correlation maximum, squared, gave a high confidence to an
+       anti-correlated pair.
+     - C0 <= 0 gives a confidence of 0.
+     - case antiphase
+     - case written, bench planned
+   * - S6
+     - After a core reset alone the input lost its place in a frame that the
+       source was still sending, and a row could be built from the tail of one
+       frame and the head of the next.
+     - After a core reset the next accepted beat is beat 0. A frame is kept
+       only with TLAST on beat 511, so the cut frame ends early and is dropped.
+     - test=core_reset, test=tlast
+     - planned

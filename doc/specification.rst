@@ -1,0 +1,852 @@
+==================================
+sws shear-wave direction separator
+==================================
+
+Design
+======
+
+The shear-wave direction separator (``sws``) takes one depth row at a time as a
+frame of 32 lateral positions by 64 slow-time samples of signed 16-bit particle
+velocity. It transforms the frame into the wavenumber-frequency plane with an
+in-place 2D FFT, keeps the same-sign quadrants as the left-going copy and the
+opposite-sign quadrants as the right-going copy inside a programmable frequency
+band, and returns both copies in one inverse 2D FFT, the left-going copy in the
+real part and the right-going copy in the imaginary part. Each position is then
+correlated with the position two over across lags -7 to +7 for both directions
+at once. A three-point parabolic fit gives each direction's arrival time, and
+the two times are compounded with weights equal to their confidence, the squared
+normalized correlation peak. One 64-bit result leaves for each of the 30
+position pairs of a row. The block is one flat hard macro in IHP SG13G2 (top
+module ``sws``) closed at 143 MHz at the slow corner (1.08 V, 125 C), with hold
+also closed at the fast corner. It holds six ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+SRAMs and about 33,000 placed cells. A partition was rejected because the hold
+enable, the twiddle bus and the reference-sample broadcast span the block as
+single-cycle nets.
+
+The ports, the ring registers and their timing are given in the interface
+specification.
+
+Units
+=====
+
+The sizing parameter is ``CORR_LANES`` (2 to 6). It is 4 until the first full
+synthesis, and is then set to the value that brings the placed cell count
+nearest 33,000. The cell counts below are planned estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 8 14
+
+   * - unit
+     - module
+     - count
+     - planned cells
+   * - input stream, frame check, input-bank writes
+     - ``sws_in_stream``
+     - 1
+     - 700
+   * - sequencer (row phases, bank schedule, addresses, hold, settings)
+     - ``sws_sequencer``
+     - 1
+     - 2,000
+   * - bank switch and SRAM access registers
+     - ``sws_bank_port``
+     - 6
+     - 1,800 in all
+   * - radix-2 butterfly lane
+     - ``sws_butterfly``
+     - 2
+     - 6,000 each
+   * - twiddle table
+     - ``sws_twiddle``
+     - 1
+     - 400
+   * - mask unit
+     - ``sws_mask``
+     - 1
+     - 400
+   * - correlator feed (reference broadcast, delay line, energies)
+     - ``sws_corr_feed``
+     - 1
+     - 1,500
+   * - correlator lane
+     - ``sws_corr_lane``
+     - ``CORR_LANES``
+     - 2,600 each
+   * - peak picking
+     - ``sws_peak``
+     - 1
+     - 1,800
+   * - confidence compounding
+     - ``sws_compound``
+     - 1
+     - 2,500
+   * - output stream with skid buffer
+     - ``sws_out_stream``
+     - 1
+     - 500
+   * - register ring and settings handshake
+     - ``sws_ring``
+     - 1
+     - 400
+   * - wrappers
+     - ``sws_sram``, ``sws_clock_gate``, ``sws_sync``, ``sws_reset_sync``
+     -
+     -
+
+The butterfly lane is the least certain estimate because of its four 16x16
+products, so it is synthesized alone before the full synthesis.
+
+Formats
+=======
+
+Every format is bit-exact against the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - quantity
+     - format
+   * - input sample
+     - signed 16-bit
+   * - working sample
+     - complex, signed 16-bit real and imaginary parts
+   * - twiddle
+     - signed Q1.15, +1.0 stored as 32767
+   * - butterfly output
+     - halved at every stage with round-half-up, saturated to 16 bits
+   * - correlator input
+     - top 12 bits of a filtered sample (arithmetic shift right by 4)
+   * - correlation sum, energy
+     - signed 30-bit, unsigned 29-bit
+   * - arrival time
+     - signed, 6 fraction bits, in slow-time samples (10 bits per direction,
+       12 bits compounded)
+   * - confidence, confidence floor
+     - unsigned Q0.12 (0 to 4095)
+   * - every quotient
+     - truncated toward zero
+
+Saturation (``sat16``) clamps to -32768 and 32767. The shift ``>>>`` is an
+arithmetic shift, which rounds toward minus infinity.
+
+.. list-table:: Working word (64 bits)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - contents
+   * - [15:0]
+     - real part of sample t = 2j of position p
+   * - [31:16]
+     - imaginary part of sample t = 2j
+   * - [47:32]
+     - real part of sample t = 2j+1
+   * - [63:48]
+     - imaginary part of sample t = 2j+1
+
+After the inverse transform, the real part of a sample is the left-going copy
+and the imaginary part is the right-going copy. The input beat and the output
+beat are laid out in the interface specification, sections Input stream and
+Output stream.
+
+Scaling, a known weakness
+-------------------------
+
+All 22 butterfly stages halve, as the requirements fix, so each filtered copy
+carries the input scaled by 1/2048. A full-scale plane wave (amplitude 32767)
+comes back with a peak of about 16, and its top 12 bits then hold only -1, 0 or
+1. No input amplitude avoids this, so the arrival times rest on a correlator
+input of a few levels. The formats stand as written until the customer answers
+the open question of halving in the forward transform only. The model prints a
+histogram of correlator inputs for every test case to make the effect visible.
+
+Transform
+=========
+
+Twiddle table and butterfly
+---------------------------
+
+The table holds 32 entries T[k] = W64^k = exp(-j 2 pi k / 64), k = 0..31. Each
+part is rounded as floor(32768 x + 0.5) and clamped to the Q1.15 range, so
+T[0] = (32767, 0) and T[16] = (0, -32768). The 32-point stages use the even
+entries.
+
+For complex inputs a and b and twiddle w = (wr, wi), with 17-bit sums and
+differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - output
+     - value
+   * - top
+     - sat16((a + b + 1) >>> 1) for each part
+   * - product, forward
+     - pr = dr wr - di wi, pi = dr wi + di wr, with d = a - b
+   * - product, inverse
+     - pr = dr wr + di wi, pi = di wr - dr wi
+   * - bottom
+     - (sat16((pr + 32768) >>> 16), sat16((pi + 32768) >>> 16))
+
+The inverse conjugates the twiddle by changing the signs of the cross terms in
+the multiplier. The stored value is never negated, because the conjugate of
+T[16] = -j would need +1.0, which Q1.15 cannot hold.
+
+Stage order
+-----------
+
+The forward transform is decimation in frequency in natural order and leaves
+the spectrum in bit-reversed order in both dimensions. The inverse runs on the
+bit-reversed layout with conjugated twiddles and leaves both copies in natural
+order, so no reordering pass exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - pass
+     - distances
+     - pair and twiddle index e
+   * - forward slow time
+     - d = 32, 16, 8, 4, 2, 1
+     - (t, t+d) with t mod 2d < d, e = (t mod d)(32/d)
+   * - forward position
+     - D = 16, 8, 4, 2, 1
+     - (p, p+D) with p mod 2D < D, e = 2 (p mod D)(16/D)
+   * - inverse position
+     - D = 1, 2, 4, 8, 16
+     - (p, p+D), g = p div 2D, e = 2 bitrev(g, log2(16/D)) D
+   * - inverse slow time
+     - d = 1, 2, 4, 8, 16, 32
+     - (t, t+d), g = t div 2d, e = bitrev(g, log2(32/d)) d
+
+A bit reversal over zero bits is 0.
+
+Mask
+====
+
+The mask is applied to the outputs of the last forward stage (D = 1) before
+they are written back. A sample at (p, t) then holds bin k = bitrev5(p) and
+f = bitrev6(t) = 32 b + bitrev5(j) for t = 2j + b. The signed bins are
+ks = k - 32 for k > 16 and fs = f - 64 for f > 32. The bin is formed from the
+sequencer's full position and column indices and the word half, never from the
+bank address, which lacks the parity bits that carry the signs.
+
+A bin is in the band when k is neither 0 nor 16, f is neither 0 nor 32, and
+band_lo <= \|fs\| <= band_hi. The Nyquist lines k = 16 and f = 32 are cleared
+because a Nyquist bin has no sign, and keeping it would break the conjugate
+symmetry that makes each inverse copy real.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bin
+     - masked value Y
+   * - in band, sign(ks) = sign(fs)
+     - Y = X (left-going, real part)
+   * - in band, signs differ
+     - Y = j X = (sat16(-im), re) (right-going, imaginary part)
+   * - any other bin
+     - Y = 0
+
+A band with band_lo > band_hi is empty, and both copies are then zero. Because
+f = 0 is always cleared, band_lo = 0 acts as 1 and band_hi = 0 gives an empty
+band. A wave that travels toward higher positions, such as
+cos(2 pi (f0 t / 64 - k0 p / 32)), falls in opposite-sign bins and returns in
+the imaginary part.
+
+Memories and bank schedule
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - memory
+     - instances
+     - contents
+   * - working banks W0 to W3
+     - 4
+     - the complex frame (1,024 words), after the inverse both filtered copies
+   * - input banks I0, I1
+     - 2
+     - the next input frame (512 beats)
+
+Every SRAM is ``RM_IHPSG13_1P_256x64_c2_bm_bist`` behind ``sws_sram``, with
+A_BM all ones, A_DLY tied to 1 and every A_BIST pin tied to 0. The read takes
+up to 5.4 ns at the slow corner, so every read is registered at the macro's
+pins.
+
+Mapping
+-------
+
+Working word (p, j), with position p and word column j = 0..31, is held in bank
+W(2 parity(p) + parity(j)) at address {p[4:1], j[4:1]}, where parity is the
+exclusive OR of all five bits. Input beat b is held in I(b[0]) at address
+b[8:1]. The load pass turns input beat (p, m) into working words (p, 2m), with
+samples 0 and 1 of the beat, and (p, 2m+1), with samples 2 and 3, all imaginary
+parts zero. The two words differ in parity(j), so they are written to two
+different banks in one cycle.
+
+A butterfly pair at a distance of two samples or more, in either dimension,
+lies in two words that differ in exactly one bit of p or of j, and so in two
+banks. At slow-time distance one the pair lies inside one word, and each lane
+takes one whole word.
+
+Schedule
+--------
+
+A stage takes 512 cycles with counter c = 0..511, pair index q = c[8:5] and
+g = c[4:0]. Word A has a 0 inserted into q at bit position b, and word B is its
+partner with that bit set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - stage
+     - words of cycle c
+   * - slow time, d >= 2
+     - p = gray5(g), j = q with 0 at bit log2(d/2), partner j xor d/2
+   * - slow time, d = 1
+     - p = gray5(g), j = q with 0 at bit 0, partner j xor 1
+   * - position, distance D
+     - j = gray5(g), p = q with 0 at bit log2(D), partner p xor D
+
+At d >= 2 and in position stages, lane 0 takes the even samples of A and B and
+lane 1 the odd samples, and each lane writes top to A and bottom to B. At d = 1
+lane 0 takes A's two samples and lane 1 B's two samples.
+
+The two reads of a cycle share parity(p) in a slow-time stage and parity(j) in
+a position stage. Consecutive Gray codes differ in one bit, so that shared
+parity alternates every cycle, also across the wrap of g and across stage
+boundaries of one dimension. The reads of cycle c therefore use one pair of
+banks ({W0, W1} or {W2, W3} in slow time, {W0, W2} or {W1, W3} by position)
+and the reads of cycle c+1 the other pair.
+
+.. list-table:: Butterfly pipeline
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - action
+   * - 0
+     - access register in the bank port
+   * - 1
+     - SRAM read
+   * - 2
+     - read register at the macro's pins
+   * - 3
+     - lane input register, twiddle and inverse flag registered with it
+   * - 4, 5
+     - multiplier stages
+   * - 6
+     - add, round and saturate (lane output), mask after it
+   * - 7
+     - write access register in the bank port
+   * - 8
+     - SRAM write
+
+A word is read at edge 1 and written back at edge 8, so the read-to-write-back
+latency is 7 cycles, within the limit of 8. The latency must be odd, because
+the writes of cycle c then carry the parity class of cycle c-7, which is the
+opposite one, and fall in the two banks that the reads of cycle c leave free.
+
+Data dependency
+---------------
+
+Each stage reads and writes every word exactly once, in place. Within one
+dimension the next stage reads a word at the same g and at a pair index that
+differs by at most 8, so the word is read again at least 512 - 8 x 32 = 256
+cycles after it was read, that is at least 249 cycles after it was written
+back. Where two stages use the same order (slow time d = 2 and d = 1) the gap
+is exactly 512 cycles, 505 after the write. No stall is needed inside a
+dimension.
+
+At a change of dimension the parity class moves from parity(p) to parity(j) or
+back, so for 7 cycles a read and a write can meet on one bank, and the first
+reads of the new dimension need words that the last 7 reads of the old one have
+not yet written. The sequencer therefore issues no read for 7 cycles after
+every change of pass (after forward slow time, after forward position, after
+inverse position and after inverse slow time). The last write of the old pass
+then lands at the edge before the first read of the new pass, which empties the
+pipeline and orders every write before the read that depends on it. A drain of
+6 would put that read on the same edge as the last write. The load pass ends
+with the same drain. An assertion in ``sws_sram`` fails on two accesses to one
+bank in one cycle.
+
+Row schedule
+============
+
+A row runs the settings handshake, the load pass, the forward and inverse
+transforms and the correlation in sequence. The next frame streams into the
+input banks after the load pass has read them, so input and output do not
+pause the block unless they are held back. The next row may start while peak
+picking and compounding finish the last pair.
+
+.. list-table:: Row phases
+   :header-rows: 1
+   :widths: 48 52
+
+   * - phase
+     - cycles
+   * - settings handshake
+     - 50 (budget)
+   * - load pass, with its drain
+     - 520
+   * - forward transform, 11 stages of 512 and two drains of 7
+     - 5,646
+   * - inverse transform, 11 stages of 512 and two drains of 7
+     - 5,646
+   * - correlation, 30 pairs of ceil(15/L) passes of 64 cycles
+     - 1,920 ceil(15/L)
+   * - last pair through peak and compounding, row turnaround
+     - 300
+
+The limit is 14,300 + 28,800/L cycles a row at L = ``CORR_LANES``, which the
+requirements split into 11,300 for the transform, 28,800/L for correlation and
+3,000 of overhead. The transform takes 22 x 512 + 4 x 7 = 11,292 cycles. Lanes
+take adjacent lags of one pair, so where 15 is not a multiple of L the last pass
+leaves lanes idle and the correlation runs over its share. The overhead absorbs
+that excess at every lane count.
+
+.. list-table:: Cycle budget
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - L
+     - pair time
+     - correlation
+     - row
+     - limit
+     - margin
+   * - 2
+     - 512
+     - 15,360
+     - 27,522
+     - 28,700
+     - 1,178
+   * - 3
+     - 320
+     - 9,600
+     - 21,762
+     - 23,900
+     - 2,138
+   * - 4
+     - 256
+     - 7,680
+     - 19,842
+     - 21,500
+     - 1,658
+   * - 5
+     - 192
+     - 5,760
+     - 17,922
+     - 20,060
+     - 2,138
+   * - 6
+     - 192
+     - 5,760
+     - 17,922
+     - 19,100
+     - 1,178
+
+The row figures are planned upper bounds with an idle output. The workload run
+of the testbench measures the row and prints ``FIGURE row_cycles N`` and
+``FIGURE lanes N``.
+
+Correlation, peak and compounding
+=================================
+
+The correlator input is x = sample >>> 4, the left copy from the real part and
+the right copy from the imaginary part. For pair p = 0..29 with q = p + 2, and
+for each direction:
+
+* E_p is the sum over t = 0..63 of x(p, t)^2, and E_q likewise.
+* C(tau) is the sum over t = 0..63 with 0 <= t + tau <= 63 of
+  x(p, t) x(q, t + tau), for tau = -7..7. Products outside the frame are zero.
+
+The reference sample of position p is broadcast to every lane, and each lane
+takes the compared sample from its own stage of a delay line. Each lane holds
+two signed 12x12 multiply-accumulators, one for each direction.
+
+The peak m is the lag of the largest C, and the lowest lag wins a tie. With
+C0 = C(m) and den = C(m-1) - 2 C0 + C(m+1), the fraction is
+trunc(32 (C(m-1) - C(m+1)) / den) and the time is 64 m + frac. Because C(m-1)
+is strictly below C0, den is negative at every interior peak and \|frac\| is at
+most 32. The confidence is min(4095, floor(4096 C0^2 / (E_p E_q))).
+
+The left-going time is negated (tL = -time_left, tR = time_right), so that a
+positive time is the travel time from p to p+2 in the direction of propagation
+for both copies. Without the negation a wave seen in both copies would give
+times of opposite sign that cancel when compounded.
+
+With the confidence floor F, each weight is wL = cL if cL >= F and 0 otherwise,
+and wR likewise. The compounded time is
+t = trunc((wL tL + wR tR) / (wL + wR)) with valid = 1.
+
+.. list-table:: Limit cases
+   :header-rows: 1
+   :widths: 42 58
+
+   * - case
+     - result
+   * - C0^2 = E_p E_q (proportional sequences)
+     - quotient 4096 saturates to 4095. By the Cauchy-Schwarz inequality the
+       quotient never exceeds 4096.
+   * - E_p E_q = 0 (silent position, empty band)
+     - confidence 0
+   * - C0 <= 0 (no positive peak)
+     - confidence 0, the time is still reported
+   * - m = -7 or +7
+     - fraction 0, time 64 m
+   * - den = 0
+     - fraction 0
+   * - cL < F
+     - wL = 0, and likewise for the right copy
+   * - cL = F
+     - passes, wL = cL
+   * - one weight zero
+     - t equals the other direction's time exactly
+   * - wL + wR = 0
+     - t = 0, valid = 0
+
+A floor of 0 passes every confidence. Peak picking and compounding must finish a
+pair within one pair's correlation time at the chosen lane count (192 cycles at
+5 or 6 lanes), and an assertion in that unit fails if a pair arrives while the
+unit is busy.
+
+Hold enable
+===========
+
+The hold enable stops the row engine when the output stream cannot take another
+result. It is one register in ``sws_sequencer``. If it is set at edge n, every
+pipeline, counter and address register of the row engine keeps its value at edge
+n+1, and every SRAM access of the row engine is disabled (A_MEN low) for that
+edge, so each read register sees the same A_DOUT when the hold ends. The held
+units are the sequencer counters, the load pass, the butterflies, the mask, the
+correlator feed and lanes, peak picking and compounding. The hold reaches about
+3,000 registers through the enables of the ``sws_clock_gate`` instances, never
+through a multiplexer at each flop, and closes as a single-cycle path with no
+exception.
+
+The input stream and its writes into I0 and I1, the output stream, the ring, the
+settings handshake and the hold register itself are never held. An input beat
+accepted while the engine is held is therefore always written. The output
+stream raises its almost-full flag while it still has room for one more result,
+because a result can leave compounding in the cycle in which the hold register
+is being set.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 20 20
+
+   * - clock
+     - pin
+     - func
+     - shift
+     - domain
+   * - ``clk``
+     - southwest corner
+     - 6.99 ns (143 MHz)
+     - 40 ns
+     - all but the ring
+   * - ``ring_clk``
+     - north edge
+     - 50 ns (20 MHz)
+     - 40 ns
+     - register ring
+
+The two clocks are asynchronous. Setup uncertainty is 210 ps and hold
+uncertainty 50 ps. Every path between the domains goes through ``sws_sync`` or
+is the snapshot register, which is stable whenever the core reads it.
+
+Settings handshake
+------------------
+
+Settings cross from the ring to the core by a four-phase level handshake, with
+request and acknowledge both idle low and each passed through a two-flop
+``sws_sync``. The sequencer runs one handshake before each row start, once a
+complete frame is waiting and the engine is idle.
+
+#. The core raises the request.
+#. When the ring sees the synchronized request high with the acknowledge low, it
+   loads the 22-bit snapshot register from the settings register, and it raises
+   the acknowledge one ``ring_clk`` edge later.
+#. On the first cycle in which the core sees the synchronized acknowledge high,
+   it loads the snapshot into its own settings register and drops the request.
+#. The ring drops the acknowledge when the synchronized request is low. The
+   core raises the request again only after it has seen the acknowledge low.
+
+The snapshot register has no reset and changes only at step 2, so the core never
+loads bits that are changing. The core copies its loaded settings into the
+active settings at the row start, and the row uses them throughout. A ring
+update that lands after the snapshot edge applies to the next row. From the
+rise of the request to the core's load the handshake takes at most 4
+``ring_clk`` periods and 4 ``clk`` cycles, about 33 ``clk`` cycles, inside its
+budget of 50.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring. Each asserts
+asynchronously and releases through its own two-flop ``sws_reset_sync``, so the
+domain leaves reset at the second edge of its clock after the pin rises. Control
+registers have an asynchronous reset and datapath registers have none, because
+every datapath value is qualified by a control register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - reset
+     - lost
+     - kept
+   * - ``rst_n`` alone
+     - the frame in the input buffer, a partial input frame, the row in flight,
+       results not yet sent, the core's loaded settings
+     - the ring's settings, its shift register and its traffic
+   * - ``ring_rst_n`` alone
+     - the settings (back to band_lo = 1, band_hi = 31, floor 0), the shift
+       register, a handshake in flight
+     - the snapshot register, every row, frame and result of the core
+   * - both
+     - all of the above
+     - nothing
+
+After a core reset the input counts the next accepted beat as beat 0, so the
+rest of a frame that was cut ends with an early TLAST and is dropped. The
+request stays low until a complete frame has arrived, at least 512 cycles, which
+is far longer than the two ``ring_clk`` periods that the ring needs to see it
+fall, so the next handshake starts with both sides idle.
+
+A ring reset drops the acknowledge at once. If the core's acknowledge
+synchronizer had already passed the acknowledge, the core loads the snapshot
+taken before the reset, which is complete and stable. Otherwise the request
+stays high, and once the ring leaves reset it answers with a snapshot of what it
+then holds. The row is delayed for as long as the ring stays in reset.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - reset
+     - minimum low time
+     - reason
+   * - ``rst_n``
+     - 4 ``clk`` cycles, clock running
+     - two edges for the two flops of the reset synchronizer and two for the
+       two flops of the acknowledge synchronizer that it clears, so both hold
+       their reset value on a running clock before release, and every SRAM sees
+       an edge with A_MEN low, which ends an access that the reset cut
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles, clock running
+     - the same for the ring's reset synchronizer and its request
+       synchronizer. The 200 ns also exceed the 2 ``clk`` cycles in which the
+       core's acknowledge synchronizer sees the acknowledge fall, so any load
+       of the old snapshot is over before the ring can reload it.
+
+While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low,
+and while the ring is in reset ``ring_sdo`` is low and every shift and update is
+ignored.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - mode
+     - meaning
+     - case analysis
+   * - ``func``
+     - normal operation
+     - scan_mode = 0, scan_en = 0
+   * - ``shift``
+     - scan shift at 25 MHz on both clocks
+     - scan_mode = 1, scan_en = 1
+
+Every flop is a scan flop. The flow stitches eight chains on ``clk`` (scan_in
+and scan_out 0 to 7) and one on ``ring_clk`` (chain 8), so no chain crosses a
+clock and no lockup latch is needed. The RTL declares the scan ports and ties
+scan_out low. Clock gates are ``sg13g2_slgcp_1`` behind ``sws_clock_gate``, with
+scan_en on the test enable, so every flop shifts. Under scan_mode each reset
+synchronizer is bypassed and passes its reset pin straight through, which makes
+the asynchronous resets controllable from the pins. No chain ends on the first
+stage of a synchronizer, because that flop can capture a changing asynchronous
+input and needs a following flop to settle before the value reaches scan_out.
+
+Floorplan
+=========
+
+The figures in this section are planned. The cell area will be measured by the
+first full synthesis, and the outline is fixed at RTL freeze from that measured
+area with the same rules.
+
+Outline
+-------
+
+The core is a 3:2 rectangle at 53% starting utilization with the macros
+counted. Each SRAM is 784.48 x 118.78 um (93,180.5 um2) by its LEF, so the six
+take 559,083 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - planned value
+   * - cell area
+     - 700,000 um2 (about 33,000 placed cells)
+   * - cell and macro area
+     - 1,259,083 um2
+   * - core area at 53%
+     - 2,375,629 um2
+   * - core width, sqrt(1.5 A)
+     - 1,887.7 um
+   * - core height, width / 1.5
+     - 1,258.5 um
+   * - macro share of the core
+     - 23.5%
+   * - cell utilization of the area outside the macros
+     - 38.5%
+
+Two strips side by side need 2 x 784.48 + 180 = 1,749.0 um. A 3:2 core at 53%
+reaches that width at 2,039,241 um2, which holds 521,714 um2 of cells. If the
+measured cell area is below about 522,000 um2 (25% under the plan), the outline
+stays 3:2 at 53% and the floorplan changes, for example by routing the
+input-bank read data over W0 and W1 on Metal5 and TopMetal1.
+
+Macros and regions
+------------------
+
+The strips block Metal1 to Metal4 and have every pin on one long edge, with
+clock, address and controls near the middle (A_CLK 386.4 um from the strip's
+end) and the data bits spread along the length. In orientation R0 the pins face
+south. Every row uses the same x positions, centred, so each strip is 69.4 um in
+from its side edge and the two strips of a row are 180 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - place
+     - y (um)
+     - contents
+   * - north row
+     - 1,139.7 to 1,258.5
+     - I0 (west) and I1 (east), R0, pins facing south
+   * - channel
+     - 1,069.7 to 1,139.7
+     - placement region for the input-bank access and read registers, their
+       hold delay cells, the input-bank write path and the register ring at its
+       east end
+   * - second row
+     - 950.9 to 1,069.7
+     - W0 (west) and W1 (east), R0, pins facing south
+   * - band
+     - 118.8 to 950.9
+     - input stream at the west edge, sequencer, butterfly lanes with the
+       twiddle table and mask at the centre, correlator feed and lanes east of
+       centre, peak and compounding, output stream at the east edge
+   * - south row
+     - 0 to 118.8
+     - W2 (west) and W3 (east), MX, pins facing north
+
+The west strips span x = 69.4 to 853.9 um and the east strips x = 1,033.9 to
+1,818.3 um.
+
+Halos are 40 um at the ends of each strip and 10 um along its long edges. The
+W0/W1 gap of 180 um is two 40 um halos and 100 um of routing, which gives 208
+tracks on each of Metal2 and Metal4 (pitch 0.48 um) for about 200 nets from the
+channel into the band, under half of the vertical tracks. The gap and the halos
+stay free of cells, and nothing else is kept out.
+
+The channel is 70 um between strips and 50 um (13 rows of 3.78 um) inside the
+halos, about 92,800 um2 of rows. Its contents are about 30,000 um2, so every
+input-bank read register sits within the 350 um of wire that the A_DOUT load
+limit of 0.064 pF allows. The band is 832.1 um between strips and 812.1 um
+inside the halos. The four working banks face it from above and below, so the
+butterfly lanes at its centre are about 400 um from every bank. Read and write
+registers of each bank sit in a row along its pin edge. The correlator lanes are
+placed in lag order along the reference-sample bus, which is buffered from its
+midpoint, and their cells may be ordered by the slack-weighted method of the
+reference document on linear cell placement with net delay reserves.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - pins
+     - place
+   * - ``clk``, ``rst_n``
+     - southwest corner, west of W2
+   * - ``s_axis_*``
+     - west edge, within the band
+   * - ``m_axis_*``
+     - east edge, within the band
+   * - ``ring_*``
+     - north edge, east of I1
+   * - ``scan_*``
+     - south edge, between W2 and W3
+
+Clock tree
+==========
+
+The clock enters at the southwest corner. A placed trunk of buffers carries it
+to the centre of the band (943.9, 534.8 um), 1,479 um of Manhattan distance, and
+an H-tree spreads it from there to four quadrants and the two SRAM rows. The
+farthest sinks, at the two ends of the channel, are about 1,475 um from the
+centre, and the I1 clock pin is 1,081 um away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - target
+     - limit
+   * - insertion delay over every ``clk`` sink
+     - 2.4 ns
+     - 2.7 ns
+   * - skew over every ``clk`` sink
+     - 0.45 ns
+     - 0.6 ns
+
+The six A_CLK pins are sinks like any other and get no planned lead. The read
+path has about 0.85 ns of slack with the read register at the pins, and a lead
+would spend the skew budget without clearing input hold. The SRAM inputs need
+about 1.1 ns of hold at the slow corner (A_DIN 1.03 ns), so each of the 75 used
+inputs of a macro (A_ADDR, A_DIN, A_MEN, A_WEN, A_REN) takes one or two delay
+cells, 450 to 900 in all, counted in the repair allowance. A leaf drives at most
+eight sinks, because of the library's fanout limit. ``ring_clk`` has its own
+small tree from the north edge.
+
+Power grid
+==========
+
+The grid has Metal1 rails along the rows, horizontal Metal5 stripes and
+vertical TopMetal1 straps, which are the block's supply pins. Each SRAM gets a
+macro grid of Metal5 stripes across its Metal4 supply pins, with VDD! and
+VDDARRAY! joined to VDD and VSS! to VSS. TopMetal2 is left to the chip grid, and
+no signal is routed above TopMetal1.
+
+The static drop target is 2% of the rail (21.6 mV at 1.08 V) inside the 3%
+limit (32.4 mV) for each rail. The 3% is the block's share of the chip's
+budget, and the chip grid's own drop adds to it. The drop is measured with the
+power of the workload run, fed only where the chip's TopMetal2 straps cross the
+TopMetal1 straps, at the pitch given in the integration notes.
