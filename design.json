@@ -32,7 +32,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=row",
+      "+test=random +seed=1",
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=band",
+      "+test=confidence",
+      "+test=tlast",
+      "+test=settings",
+      "+test=core_reset +seed=3",
+      "+test=ring_reset +seed=4",
+      "+test=both_resets +seed=5",
+      "+test=handshake_reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sws_model.py",

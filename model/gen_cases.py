@@ -367,6 +367,11 @@ def case_floor(offset):
     return build
 
 
+def case_floor_default(rng):
+    frame, _ = floor_value(rng)
+    return frame, DEFAULT
+
+
 def check_floor(relation):
     def check(result, failures):
         floor = result.settings[2]
@@ -422,6 +427,7 @@ CASES = [
     ("floor_below", 38, case_floor(+1), check_floor("below")),
     ("floor_equal", 38, case_floor(0), check_floor("equal")),
     ("floor_above", 38, case_floor(-1), check_floor("above")),
+    ("floor_default", 38, case_floor_default, check_any),
     ("lag_edge", 39, case_lag_edge, check_lag_edge),
 ]
 
