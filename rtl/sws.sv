@@ -1,5 +1,5 @@
 module sws #(
-  parameter int CORR_LANES = 4
+  parameter int CORR_LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -13,7 +13,7 @@ module sws_tb;
   // is stated here. The workload run checks it against the spacing of the
   // output beats, which is ceil(15 / lanes) passes of 64 cycles a pair. Five and
   // six lanes both take three passes and cannot be told apart at the ports.
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   // ring_sdo is sr[0] delayed by one edge
   localparam int SDO_DELAY = 1;
@@ -761,7 +761,8 @@ module sws_tb;
 
     row_cycles = row_end_cycle[1] - row_end_cycle[0];
     pair_cycles = (row_beat_cycle[PAIRS - 1] - row_beat_cycle[1]) / (PAIRS - 2);
-    passes = int'((pair_cycles + 32) / 64);
+    // a pass is 64 samples plus a fill of a few cycles, so whole passes are the quotient
+    passes = int'(pair_cycles / 64);
     limit = 14300 + 28800 / LANES;
     $display("FIGURE row_cycles %0d", row_cycles);
     $display("FIGURE lanes %0d", LANES);
