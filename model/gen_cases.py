@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Writes the directed and random row cases of tests/cases from the reference model."""
 
+import cmath
 import math
 import os
 import random
 import sys
 from collections import Counter
+
+import numpy as np
 
 import sws_model as model
 
@@ -317,12 +320,19 @@ def case_antiphase(rng):
     return add_square_wave(blank(), 32767, 8, 1, +1, 0.1), (1, 1, 0)
 
 
-def check_antiphase(result, failures):
-    for p, entry in enumerate(result.pairs):
-        right = entry["right"]
-        expect(right["ep"] > 0 and right["eq"] > 0, "pair %d must carry energy" % p, failures)
-        expect(max(right["c"]) <= 0, "pair %d must have no positive peak" % p, failures)
-    check_all_zero(result, failures)
+def case_antiphase_left(rng):
+    return add_square_wave(blank(), 32767, 8, 1, -1, 0.1), (1, 1, 0)
+
+
+def check_antiphase_in(direction):
+    def check(result, failures):
+        for p, entry in enumerate(result.pairs):
+            seen = entry[direction]
+            expect(seen["ep"] > 0 and seen["eq"] > 0, "pair %d must carry energy" % p, failures)
+            expect(max(seen["c"]) <= 0, "pair %d must have no positive peak" % p, failures)
+            expect(min(seen["c"]) < 0, "pair %d must have a negative correlation" % p, failures)
+        check_all_zero(result, failures)
+    return check
 
 
 def case_both_waves(rng):
@@ -406,6 +416,140 @@ def check_lag_edge(result, failures):
         expect(entry["left"]["fraction"] == 0 or abs(entry["left"]["lag"]) != 7, "edge fraction", failures)
 
 
+def focus_frame(lo, hi, same_sign, centre_p, centre_t):
+    # full scale with the sign of one copy's impulse response about (centre_p, centre_t), so that
+    # copy peaks there; the response is built from its two quadrants, and exact zeros stay zero
+    low = max(lo, 1)
+    high = min(hi, 31)
+    across = [sum(cmath.exp(2j * math.pi * k * p / 32) for k in range(1, 16)) for p in range(32)]
+    along = [sum(cmath.exp(2j * math.pi * f * t / 64) for f in range(low, high + 1)) for t in range(64)]
+    frame = blank()
+    for p in range(model.POSITIONS):
+        for t in range(model.SAMPLES):
+            first = across[(centre_p - p) % 32]
+            second = along[(centre_t - t) % 64]
+            value = (first * (second if same_sign else second.conjugate())).real
+            if abs(value) > 1e-6:
+                frame[p][t] = 32767 if value > 0 else -32768
+    return frame
+
+
+def case_focus(lo, hi, same_sign, centre_p, centre_t):
+    def build(rng):
+        return focus_frame(lo, hi, same_sign, centre_p, centre_t), (lo, hi, 0)
+    return build
+
+
+# lane model with the carry-save tree of the low twiddle byte, as the butterfly builds it, so
+# that a carry lost inside the tree can be injected
+
+TREE_MASK = (1 << 34) - 1
+
+
+def low_byte_tree(diff, cross, wr, wi, fault):
+    # fault: None, or (compressor, bit, term), term 0 dropping the carry of the first two inputs
+    # and term 1 dropping the third input from the carry of the last two
+    rows = []
+    offset_diff = (diff & 0xFFFF) | ((~(diff >> 16) & 1) << 16)
+    offset_cross = (cross & 0xFFFF) | ((~(cross >> 16) & 1) << 16)
+    for source, weight in ((offset_diff, wr), (offset_cross, wi)):
+        for i in range(8):
+            rows.append((source << i) & TREE_MASK if (weight >> i) & 1 else source * 0)
+    rows += [diff * 0] * 3
+    count = [0]
+
+    def compress(x, y, z):
+        if fault is not None and fault[0] == count[0]:
+            bit = 1 << fault[1]
+            if fault[2] == 0:
+                carry = (((x & y) | (x & z)) & ~bit) | (y & z)
+            else:
+                carry = (x & y) | (x & z) | (y & z & ~bit)
+        else:
+            carry = (x & y) | (x & z) | (y & z)
+        count[0] += 1
+        return (carry << 1) & TREE_MASK, x ^ y ^ z
+
+    level = rows
+    for size in (6, 4, 3, 2, 1):
+        spare = level[3 * size:]
+        following = []
+        for i in range(size):
+            carry, total = compress(*level[3 * i:3 * i + 3])
+            following += [total, carry]
+        level = following + spare
+    carry, total = compress(*level)
+    return (total & ((1 << 26) - 1)) + (carry & ((1 << 26) - 1))
+
+
+def faulty_row(beats, settings, lane_index, fault):
+    # the fault sits in one lane only; lane 0 takes the even samples, and at slow-time
+    # distance one the even words
+    lo, hi, floor = settings
+
+    def lane(ar, ai, br, bi, wr, wi, inverse, selected):
+        values = list(model.butterfly_arrays(ar, ai, br, bi, wr, wi, inverse))
+        dr = ar - br
+        di = ai - bi
+        cross = di if inverse else -di
+        lost = (low_byte_tree(dr, cross, wr & 0xFF, wi & 0xFF, None)
+                - low_byte_tree(dr, cross, wr & 0xFF, wi & 0xFF, fault))
+        product = dr * wr + di * wi if inverse else dr * wr - di * wi
+        values[2] = np.where(selected, model.sat16((product - lost + 32768) >> 16), values[2])
+        return values
+
+    def stages(frame, plan, inverse):
+        re, im = frame
+        for kind, distance in plan:
+            out_re, out_im = re.copy(), im.copy()
+            if kind == "t":
+                bits = (32 // distance).bit_length() - 1
+                for t in range(model.SAMPLES):
+                    if t % (2 * distance) >= distance:
+                        continue
+                    if inverse:
+                        e = model.bitrev(t // (2 * distance), bits) * distance
+                    else:
+                        e = (t % distance) * (32 // distance)
+                    owner = t & 1 if distance > 1 else (t >> 1) & 1
+                    values = lane(re[:, t], im[:, t], re[:, t + distance], im[:, t + distance],
+                                  *model.TWIDDLE[e], inverse, owner == lane_index)
+                    out_re[:, t], out_im[:, t], out_re[:, t + distance], out_im[:, t + distance] = values
+            else:
+                bits = (16 // distance).bit_length() - 1
+                selected = (np.arange(model.SAMPLES) & 1) == lane_index
+                for p in range(model.POSITIONS):
+                    if p % (2 * distance) >= distance:
+                        continue
+                    if inverse:
+                        e = 2 * model.bitrev(p // (2 * distance), bits) * distance
+                    else:
+                        e = 2 * (p % distance) * (16 // distance)
+                    values = lane(re[p], im[p], re[p + distance], im[p + distance], *model.TWIDDLE[e], inverse,
+                                  selected)
+                    out_re[p], out_im[p], out_re[p + distance], out_im[p + distance] = values
+            re, im = out_re, out_im
+        return re, im
+
+    spectrum = model.mask(stages(model.load(beats), model.FORWARD_STAGES, False), lo, hi)
+    x_left, x_right = model.correlator_inputs(stages(spectrum, model.INVERSE_STAGES, True))
+    return model.pair_results(x_left, x_right, floor)
+
+
+# compressors are counted level by level from the rows, so 14 is the second of the fourth level
+TREE_FAULTS = ((0, (14, 6, 0)), (1, (14, 9, 1)))
+
+
+def check_focus(result, failures):
+    largest = max(abs(int(result.x_left.min())), int(result.x_left.max()),
+                  abs(int(result.x_right.min())), int(result.x_right.max()))
+    expect(largest >= 3, "the correlator inputs must reach 3 (%d)" % largest, failures)
+    for lane_index, fault in TREE_FAULTS:
+        changed = faulty_row(result.beats, result.settings, lane_index, fault) != result.output
+        expect(changed, "a carry lost in lane %d's tree at bit %d must change the beats" % (
+            lane_index, fault[1]), failures)
+
+
 CASES = [
     ("row", 1, case_row, check_row),
     ("random0", 10, case_random_noise, check_any),
@@ -422,13 +566,16 @@ CASES = [
     ("right_k8", 33, case_right_k8, check_right_k8),
     ("conf_saturate", 34, case_conf_saturate, check_conf_saturate),
     ("silent", 35, case_silent, check_all_zero),
-    ("antiphase", 36, case_antiphase, check_antiphase),
+    ("antiphase", 36, case_antiphase, check_antiphase_in("right")),
     ("both_waves", 37, case_both_waves, check_both_waves),
     ("floor_below", 38, case_floor(+1), check_floor("below")),
     ("floor_equal", 38, case_floor(0), check_floor("equal")),
     ("floor_above", 38, case_floor(-1), check_floor("above")),
     ("floor_default", 38, case_floor_default, check_any),
     ("lag_edge", 39, case_lag_edge, check_lag_edge),
+    ("antiphase_left", 42, case_antiphase_left, check_antiphase_in("left")),
+    ("focus0", 40, case_focus(6, 21, False, 18, 57), check_focus),
+    ("focus1", 41, case_focus(9, 16, False, 8, 14), check_focus),
 ]
 
 

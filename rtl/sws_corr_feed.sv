@@ -24,7 +24,7 @@ module sws_corr_feed #(
   localparam int ZERO_PASS = 7 / LANES;
   localparam int ZERO_STAGE = LANES - 1 - (7 - ZERO_PASS * LANES);
   localparam int REFERENCE_DELAY = 6;
-  localparam int LANE_LATENCY = 4;
+  localparam int LANE_LATENCY = 5;
   localparam int COLLECT_DELAY = REFERENCE_DELAY + LANE_LATENCY - 1;
 
   localparam logic [6:0] LAST_CYCLE = 7'(PASS_CYCLES - 1);

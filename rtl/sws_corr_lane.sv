@@ -15,11 +15,14 @@ module sws_corr_lane (
 
   logic               control_clk;
   logic               input_clk;
+  logic               partial_clk;
   logic               product_clk;
   logic               sum_clk;
 
   logic               accumulate_input;
   logic               clear_input;
+  logic               accumulate_partial;
+  logic               clear_partial;
   logic               accumulate_product;
   logic               clear_product;
   logic               finish_product;
@@ -29,6 +32,14 @@ module sws_corr_lane (
   logic signed [11:0] ref_right_input;
   logic signed [11:0] cmp_left_input;
   logic signed [11:0] cmp_right_input;
+  logic signed [6:0]  cmp_low_left;
+  logic signed [6:0]  cmp_low_right;
+  logic signed [5:0]  cmp_high_left;
+  logic signed [5:0]  cmp_high_right;
+  logic signed [17:0] partial_low_left;
+  logic signed [17:0] partial_low_right;
+  logic signed [17:0] partial_high_left;
+  logic signed [17:0] partial_high_right;
   logic signed [23:0] product_left;
   logic signed [23:0] product_right;
   logic [23:0]        term_left;
@@ -59,9 +70,16 @@ module sws_corr_lane (
     .gated_clk  (input_clk)
   );
 
-  sws_clock_gate u_gate_product (
+  sws_clock_gate u_gate_partial (
     .clk        (clk),
     .enable     (~hold & accumulate_input),
+    .test_enable(scan_en),
+    .gated_clk  (partial_clk)
+  );
+
+  sws_clock_gate u_gate_product (
+    .clk        (clk),
+    .enable     (~hold & accumulate_partial),
     .test_enable(scan_en),
     .gated_clk  (product_clk)
   );
@@ -78,14 +96,18 @@ module sws_corr_lane (
     if (!rst_n) begin
       accumulate_input <= 1'b0;
       clear_input <= 1'b0;
+      accumulate_partial <= 1'b0;
+      clear_partial <= 1'b0;
       accumulate_product <= 1'b0;
       clear_product <= 1'b0;
       finish_product <= 1'b0;
     end else begin
       accumulate_input <= accumulate;
       clear_input <= clear;
-      accumulate_product <= accumulate_input;
-      clear_product <= clear_input;
+      accumulate_partial <= accumulate_input;
+      clear_partial <= clear_input;
+      accumulate_product <= accumulate_partial;
+      clear_product <= clear_partial;
       finish_product <= accumulate_product;
     end
   end
@@ -98,10 +120,22 @@ module sws_corr_lane (
     cmp_right_input <= cmp_right;
   end
 
-  // products
+  // products from two partial products, split at bit 6 of the compared sample
+  assign cmp_low_left = {1'b0, cmp_left_input[5:0]};
+  assign cmp_low_right = {1'b0, cmp_right_input[5:0]};
+  assign cmp_high_left = cmp_left_input[11:6];
+  assign cmp_high_right = cmp_right_input[11:6];
+
+  always_ff @(posedge partial_clk) begin
+    partial_low_left <= ref_left_input * cmp_low_left;
+    partial_low_right <= ref_right_input * cmp_low_right;
+    partial_high_left <= ref_left_input * cmp_high_left;
+    partial_high_right <= ref_right_input * cmp_high_right;
+  end
+
   always_ff @(posedge product_clk) begin
-    product_left <= ref_left_input * cmp_left_input;
-    product_right <= ref_right_input * cmp_right_input;
+    product_left <= partial_low_left + (partial_high_left <<< 6);
+    product_right <= partial_low_right + (partial_high_right <<< 6);
   end
 
   // accumulators in two halves, the carry between them is added one cycle later,

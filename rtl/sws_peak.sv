@@ -68,6 +68,7 @@ module sws_peak (
   logic [3:0]         state;
   logic [3:0]         step;
   logic               direction;
+  logic               first_step;
   logic               busy;
   logic [58:0]        remainder;
   logic [57:0]        divisor;
@@ -95,8 +96,6 @@ module sws_peak (
   logic signed [6:0]  fraction;
   logic signed [9:0]  lag_time;
   logic [11:0]        confidence_value;
-  logic [9:0]         time_result [2];
-  logic [11:0]        confidence_result [2];
 
   sws_clock_gate u_gate_control (
     .clk        (clk),
@@ -208,7 +207,7 @@ module sws_peak (
   assign fraction_inexact = (remainder != 59'd0) & ~quotient[5] & ~quotient[6];
 
   // restoring divide step, the first step without a shift
-  assign trial = (step == 4'd0) ? remainder : {remainder[57:0], 1'b0};
+  assign trial = first_step ? remainder : {remainder[57:0], 1'b0};
   assign difference = {1'b0, trial} - {2'b00, divisor};
   assign fits = ~difference[59];
 
@@ -221,9 +220,11 @@ module sws_peak (
       state <= STATE_IDLE;
       step <= 4'd0;
       direction <= 1'b0;
+      first_step <= 1'b0;
       peak_valid <= 1'b0;
     end else begin
       peak_valid <= 1'b0;
+      first_step <= 1'b0;
       case (state)
         STATE_IDLE: begin
           if (pair_complete) begin
@@ -234,6 +235,7 @@ module sws_peak (
         STATE_FRACTION_SETUP: begin
           state <= STATE_FRACTION_DIVIDE;
           step <= 4'd0;
+          first_step <= 1'b1;
         end
         STATE_FRACTION_DIVIDE: begin
           step <= step + 4'd1;
@@ -260,6 +262,7 @@ module sws_peak (
           if (step == MULTIPLY_STEPS) begin
             state <= STATE_CONFIDENCE_DIVIDE;
             step <= 4'd0;
+            first_step <= 1'b1;
           end
         end
         STATE_CONFIDENCE_DIVIDE: begin
@@ -329,20 +332,15 @@ module sws_peak (
   end
 
   always_ff @(posedge result_left_clk) begin
-    time_result[0] <= lag_time;
-    confidence_result[0] <= confidence_value;
+    time_left <= lag_time;
+    confidence_left <= confidence_value;
   end
 
   always_ff @(posedge result_right_clk) begin
-    time_result[1] <= lag_time;
-    confidence_result[1] <= confidence_value;
+    time_right <= lag_time;
+    confidence_right <= confidence_value;
     peak_pair <= captured_pair;
   end
-
-  assign time_left = time_result[0];
-  assign time_right = time_result[1];
-  assign confidence_left = confidence_result[0];
-  assign confidence_right = confidence_result[1];
 
   // the next pair's lags must not arrive while both directions are still being resolved
   always_ff @(posedge clk) begin

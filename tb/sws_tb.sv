@@ -27,6 +27,13 @@ module sws_tb;
   // a kept frame holds the input buffer through the handshake and load pass
   localparam int BUFFER_BUSY = 400;
 
+  // When a row start waits for the output, the input buffer frees 522 edges
+  // after the first beat leaves. Almost-full falls at that edge and hold at
+  // the next, the row starts at the second, and the load pass with its drain
+  // takes the specification's 520 cycles. The agent sees the rise one sample
+  // later.
+  localparam int HELD_START_RELEASE = 523;
+
   // properties checked on top of the model's results
   localparam int CHECK_NONE = 0;
   localparam int CHECK_NO_CONFIDENCE = 1;
@@ -309,6 +316,9 @@ module sws_tb;
   int ready_percent = 100;
   int stall_chance = 0;
   longint stall_until = 0;
+  bit output_blocked = 1'b0;
+  bit ready_before = 1'b0;
+  longint ready_rise_cycle = 0;
 
   logic [63:0] row_beats [PAIRS];
   longint row_beat_cycle [PAIRS];
@@ -332,7 +342,7 @@ module sws_tb;
   endfunction
 
   function automatic logic output_ready();
-    if (cycle < stall_until)
+    if (output_blocked || cycle < stall_until)
       return 1'b0;
     if (stall_chance > 0 && $urandom_range(9999) < stall_chance) begin
       stall_until = cycle + $urandom_range(3000, 300);
@@ -454,6 +464,10 @@ module sws_tb;
         if (m_axis_tvalid !== 1'b0)
           report("m_axis_tvalid high while rst_n is low");
       end
+
+      if (s_axis_tready && !ready_before)
+        ready_rise_cycle = cycle;
+      ready_before = s_axis_tready;
 
       if (s_axis_tvalid && s_axis_tready) begin
         beat_t beat;
@@ -781,7 +795,7 @@ module sws_tb;
     int first;
     int second;
     longint beats_before;
-    set_watchdog(5);
+    set_watchdog(7);
     first = load_case("backpressure0");
     second = load_case("backpressure1");
     gap_percent = 30;
@@ -813,22 +827,69 @@ module sws_tb;
     wait_rows(2);
     stall_chance = 0;
     ready_percent = 100;
+    held_row_start(first, second);
     settle(2000);
   endtask
 
+  // The output keeps the last two results of a row, so the engine is held
+  // when the next frame arrives, and its row starts only once a beat leaves.
+  // The 4000 cycles cover two pairs at any lane count. The results of the
+  // first row then leave one per cycle.
+  task automatic held_row_start(int first, int second);
+    longint frames;
+    longint tlast_cycle;
+    longint release_cycle;
+    longint beats_before;
+    int start;
+    activity = "holding a row start";
+    start = rows_checked;
+    beats_before = output_beats;
+    send_row(single_row(first));
+    wait_output(beats_before + PAIRS - 2);
+    output_blocked = 1'b1;
+    wait_cycles(4000);
+    frames = tlast_count;
+    send_row(single_row(second));
+    while (tlast_count == frames)
+      @(progress);
+    tlast_cycle = cycle;
+    wait_cycles(400);
+    if (output_beats != beats_before + PAIRS - 2 || !m_axis_tvalid)
+      report($sformatf("%0d beats of the held row left while the output was blocked",
+                       output_beats - beats_before - (PAIRS - 2)));
+
+    output_blocked = 1'b0;
+    wait_output(beats_before + PAIRS - 1);
+    release_cycle = row_beat_cycle[PAIRS - 2];
+    if (ready_rise_cycle > tlast_cycle)
+      report($sformatf("s_axis_tready rose %0d cycles after the TLAST, while the row start was held",
+                       ready_rise_cycle - tlast_cycle));
+    while (ready_rise_cycle <= release_cycle && cycle < release_cycle + 2000)
+      @(negedge clk);
+    if (ready_rise_cycle <= release_cycle)
+      report("held row start: s_axis_tready stayed low for 2000 cycles after the first beat left");
+    else if (ready_rise_cycle - release_cycle != HELD_START_RELEASE)
+      report($sformatf("held row start: the input buffer freed %0d cycles after the first beat left, expected %0d",
+                       ready_rise_cycle - release_cycle, HELD_START_RELEASE));
+    else
+      $display("[%0t] held row start: s_axis_tready rose %0d cycles after the first beat left", $time,
+               ready_rise_cycle - release_cycle);
+    wait_rows(start + 2);
+  endtask
+
   task automatic test_band();
-    set_watchdog(6);
-    run_cases('{"band_edge", "band_inverted", "bin_f16", "right_k8"},
-              '{CHECK_NONE, CHECK_NO_CONFIDENCE, CHECK_NONE, CHECK_LEFT_ZERO});
+    set_watchdog(8);
+    run_cases('{"band_edge", "band_inverted", "bin_f16", "right_k8", "focus0", "focus1"},
+              '{CHECK_NONE, CHECK_NO_CONFIDENCE, CHECK_NONE, CHECK_LEFT_ZERO, CHECK_NONE, CHECK_NONE});
     settle(2000);
   endtask
 
   task automatic test_confidence();
-    set_watchdog(11);
-    run_cases('{"conf_saturate", "silent", "antiphase", "both_waves", "floor_below", "floor_equal",
-                "floor_above", "lag_edge"},
-              '{CHECK_SATURATED, CHECK_NO_CONFIDENCE, CHECK_NO_CONFIDENCE, CHECK_NONE, CHECK_NONE,
-                CHECK_NONE, CHECK_NONE, CHECK_NONE});
+    set_watchdog(12);
+    run_cases('{"conf_saturate", "silent", "antiphase", "antiphase_left", "both_waves", "floor_below",
+                "floor_equal", "floor_above", "lag_edge"},
+              '{CHECK_SATURATED, CHECK_NO_CONFIDENCE, CHECK_NO_CONFIDENCE, CHECK_NO_CONFIDENCE, CHECK_NONE,
+                CHECK_NONE, CHECK_NONE, CHECK_NONE, CHECK_NONE});
     settle(2000);
   endtask
 
