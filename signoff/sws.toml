@@ -2,7 +2,7 @@ include = "signoff/sws.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/sws/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/sws/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/sws/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/sws/base/6_final.gds"
 
@@ -22,3 +22,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties scan_out low"
+
+[[timing.macro_pin]]
+name = ["u_bank_*.u_sram.memory/A_DOUT*"]
+reason = "the SRAM's Liberty states A_DOUT's max_capacitance as 6.4e-14 in a file whose unit is the pF, which no load meets; the SDC holds these pins to 0.064 pF, the value the datasheet intends"

@@ -1,0 +1,115 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+
+WORK := build/flow
+RESULTS := $(WORK)/results/ihp-sg13g2/sws/base
+REPORTS := $(WORK)/reports/ihp-sg13g2/sws/base
+STAMPS := $(WORK)/stamps
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+# yosys-abc hangs under a long TMPDIR
+export TMPDIR := /tmp
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := flow/sws_func.sdc flow/sws_shift.sdc flow/sws_interfaces.sdc
+SYNTH_INPUTS := design.json $(RTL) flow/config.mk $(SDC)
+FLOORPLAN_INPUTS := flow/floorplan.py flow/floorplan.toml flow/post_floorplan.tcl flow/macro_place.tcl \
+	flow/make_tracks.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/io_constraints.tcl flow/pre_detail_place.tcl flow/post_place.tcl \
+	flow/place_image.tcl
+
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-selftest bench ci clean FORCE
+
+all: place
+
+# Each stage reruns when the content of its own inputs changes, or when an earlier stage reran.
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they differ.
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+INPUTS_synth = $(SYNTH_INPUTS)
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_place = $(PLACE_INPUTS)
+
+# run-time copies of the SRAM views with A_DOUT's capacitance limit in the file's own unit
+SRAM_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(WORK)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(corner).lib)
+
+$(WORK)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14" ;/max_capacitance : 0.064 ;/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@
+
+# synthesis
+synth: $(WORK)/synth.done
+
+$(WORK)/synth.done: $(STAMPS)/synth.sha $(SRAM_LIBS)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	@if grep -q '\$$check\|\$$assert\|\$$assume\|\$$cover' $(RESULTS)/1_1_yosys_canonicalize.rtlil; then \
+		echo "assertions left cells in the synthesized design"; exit 1; fi
+	touch $@
+
+# floorplan: outline and placement of macros, pins and keep-outs from the measured cell area
+floorplan: $(WORK)/floorplan.done
+
+$(WORK)/floorplan.done: $(WORK)/synth.done $(STAMPS)/floorplan.sha
+	python3 flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v \
+		--lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+		--out $(WORK)/floorplan | tee $(REPORTS)/floorplan_generator.txt
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+	touch $@
+
+# placement, through detailed placement
+place: $(WORK)/place.done
+
+$(WORK)/place.done: $(WORK)/floorplan.done $(STAMPS)/place.sha
+	$(ORFS) clean_place
+	$(ORFS) place
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
+		openroad -no_init -exit flow/place_image.tcl > $(WORK)/place_image.log 2>&1
+	cat $(REPORTS)/3_place_summary.txt
+	touch $@
+
+# sign-off's constraint checks on the placed database
+early: place
+	$(SIGNOFF) run signoff/sws.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+# floorplan and scan targets on the placed design
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_5_place_dp.def --settings flow/floorplan.toml \
+		--config flow/config.mk --netlist $(RESULTS)/1_2_yosys.v \
+		--lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# the check must fail on a pin on the wrong edge and on a macro moved out of its slot
+check-floorplan-selftest: place
+	@mkdir -p build/selftest
+	sed 's/^side = "east"/side = "west"/' flow/floorplan.toml > build/selftest/wrong_side.toml
+	python3 - $(RESULTS)/3_5_place_dp.def build/selftest/moved_macro.def <<< \
+		'import re, sys; text = open(sys.argv[1]).read(); open(sys.argv[2], "w").write(re.sub(r"(RM_IHPSG13_1P_256x64_c2_bm_bist \+ (?:FIXED|FIRM|PLACED) \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 200000), text, count=1))'
+	@for case in "--def $(RESULTS)/3_5_place_dp.def --settings build/selftest/wrong_side.toml" \
+	             "--def build/selftest/moved_macro.def --settings flow/floorplan.toml"; do \
+		if python3 scripts/check_floorplan.py $$case --config flow/config.mk --netlist $(RESULTS)/1_2_yosys.v \
+			--lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+			> build/selftest/last.log 2>&1; then \
+			echo "check_floorplan.py passed a wrong input: $$case"; exit 1; \
+		else \
+			echo "check_floorplan.py failed as it should on: $$case"; grep FAIL build/selftest/last.log | head -3; \
+		fi; \
+	done
+
+# bench, lock and design checks
+bench:
+	$(SIGNOFF) run signoff/sws.toml --only lock,design,bench --out build/signoff/bench
+
+ci: bench place early check-floorplan check-floorplan-selftest
+
+clean:
+	rm -rf $(WORK) build/signoff/early build/signoff/bench build/selftest

@@ -1,0 +1,59 @@
+export DESIGN_NAME = sws
+export DESIGN_NICKNAME = sws
+export PLATFORM = ihp-sg13g2
+
+# paths count from the project's root, where make runs
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE = flow/sws_func.sdc
+export SWS_SDC_FILE = flow/sws_func.sdc
+
+# kit views
+export SWS_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SWS_SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SWS_SRAM).gds
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, which the resizer refuses
+# (RSZ-0169). The flow reads run-time copies with 0.064 pF, and the SDC sets the same limit.
+export ADDITIONAL_SLOW_LIBS = $(WORK_HOME)/lib/$(SWS_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(WORK_HOME)/lib/$(SWS_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(WORK_HOME)/lib/$(SWS_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 6990
+
+# floorplan, from the generator's output for the measured cell area
+-include $(WORK_HOME)/floorplan/sws_floorplan.mk
+export SWS_FLOORPLAN_TCL = $(WORK_HOME)/floorplan/sws_floorplan.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = flow/make_tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/post_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+# off with scan flops on this kit, as in its known-good scan recipe
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = flow/pre_detail_place.tcl
+export PRE_IO_PLACEMENT_TCL = flow/io_constraints.tcl
+export POST_DETAIL_PLACE_TCL = flow/post_place.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# route and finish
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
