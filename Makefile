@@ -105,9 +105,9 @@ check-floorplan-selftest: place
 		fi; \
 	done
 
-# bench, lock and design checks
+# bench, lock and design checks, then coverage and mutants on the passing bench
 bench:
-	$(SIGNOFF) run signoff/sws.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/sws.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/bench
 
 ci: bench place early check-floorplan check-floorplan-selftest
 
