@@ -27,7 +27,7 @@ proc output_net {inst} {
 proc next_links {net inverted} {
   set found {}
   foreach port [$net getBTerms] {
-    if {[$port getIoType] eq "OUTPUT"} {
+    if {[string match {scan_out*} [$port getName]]} {
       lappend found [list port [$port getName] $inverted]
     }
   }
@@ -69,15 +69,17 @@ foreach bit {0 1 2 3 4 5 6 7 8} {
   set links [next_links [$port getNet] 0]
   set seen {}
   set end ""
+  set end_inverted 0
   while {1} {
     if {[llength $links] != 1} {
-      puts "FAIL chain $bit: [llength $links] links after [llength $seen] flops ($links)"
+      puts "FAIL chain $bit: [llength $links] links after [dict size $seen] flops ($links)"
       set failed 1
       break
     }
     lassign [lindex $links 0] kind name inverted
     if {$kind eq "port"} {
       set end $name
+      set end_inverted $inverted
       break
     }
     if {[dict exists $seen $name]} {
@@ -87,11 +89,10 @@ foreach bit {0 1 2 3 4 5 6 7 8} {
     }
     dict set seen $name 1
     set inst [$block findInst $name]
-    set clock [[[$inst findITerm CLK] getNet] getName]
     puts $out "$bit $inverted $name"
     set links [flop_links $inst $inverted]
   }
-  puts $out "$bit end $end"
+  puts $out "$bit end $end_inverted $end"
   puts "chain $bit: [dict size $seen] flops, scan_in\[$bit\] to $end"
 }
 close $out

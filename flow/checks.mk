@@ -1,0 +1,80 @@
+# project checks beside sign-off, on the flow's latest databases
+CHECKS := build/checks
+CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/sws/base
+PLACED_DB ?= $(CHECK_RESULTS)/3_place.odb
+CTS_DB ?= $(CHECK_RESULTS)/4_cts.odb
+# timing of the critical paths reads the furthest database there is
+PATHS_DB ?= $(lastword $(wildcard $(CHECK_RESULTS)/3_place.odb $(CHECK_RESULTS)/4_cts.odb \
+	$(CHECK_RESULTS)/5_route.odb $(CHECK_RESULTS)/6_final.odb))
+# extracted parasitics only go with the final database, estimates otherwise
+CHECK_SPEF ?= $(if $(filter %6_final.odb,$(PATHS_DB)),$(wildcard $(CHECK_RESULTS)/6_final.spef))
+OPENROAD_CHECK = openroad -no_init -exit -threads 4
+
+.PHONY: check-scan check-scan-selftest check-four-state check-four-state-selftest check-clock-tree \
+	check-clock-tree-selftest check-critical-paths check-critical-paths-selftest checks
+
+checks: check-scan check-four-state check-clock-tree check-critical-paths
+
+# scan shift through every chain of the placed netlist
+check-scan:
+	python3 scripts/scan_shift.py --db $(PLACED_DB) --work $(CHECKS)/scan
+
+# a cut link and two flops changing places in chain 3 must each fail, and on chain 3
+check-scan-selftest:
+	@mkdir -p $(CHECKS)
+	@for mutation in cut swap; do \
+		if python3 scripts/scan_shift.py --db $(PLACED_DB) --work $(CHECKS)/scan_$$mutation --mutate $$mutation \
+			> $(CHECKS)/scan_$$mutation.log 2>&1; then \
+			echo "scan_shift.py passed a netlist with $$mutation"; exit 1; \
+		fi; \
+		grep -q '^FAIL chain 3:' $(CHECKS)/scan_$$mutation.log || { echo "scan_shift.py failed, but not on chain 3"; exit 1; }; \
+		echo "scan_shift.py failed as it should on $$mutation:"; grep '^self-test\|^FAIL chain 3' $(CHECKS)/scan_$$mutation.log; \
+	done
+
+# no unknown control output after both resets
+check-four-state:
+	python3 scripts/four_state.py --work $(CHECKS)/four_state
+
+check-four-state-selftest:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/four_state.py --work $(CHECKS)/four_state_bad --mutate > $(CHECKS)/four_state_bad.log 2>&1; then \
+		echo "four_state.py passed an RTL copy without a reset"; exit 1; \
+	fi
+	@echo "four_state.py failed as it should:"; grep '^self-test\|^FAIL' $(CHECKS)/four_state_bad.log | tail -3
+
+# insertion delay and skew of clk, one session a corner
+check-clock-tree:
+	@status=0; for corner in slow fast; do \
+		CLOCK_DB=$(CTS_DB) CLOCK_CORNER=$$corner $(OPENROAD_CHECK) scripts/clock_tree.tcl || status=1; \
+	done; exit $$status
+
+# the placed database has no tree
+check-clock-tree-selftest:
+	@mkdir -p $(CHECKS)
+	@if CLOCK_DB=$(PLACED_DB) CLOCK_CORNER=slow $(OPENROAD_CHECK) scripts/clock_tree.tcl > $(CHECKS)/clock_tree_bad.log 2>&1; then \
+		echo "clock_tree.tcl passed a database without a clock tree"; exit 1; \
+	fi
+	@echo "clock_tree.tcl failed as it should:"; grep '^FAIL' $(CHECKS)/clock_tree_bad.log
+
+# hold enable, twiddle and reference sample, setup at slow and hold at fast
+check-critical-paths:
+	@test -n "$(PATHS_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
+	@status=0; for corner in slow fast; do \
+		PATHS_DB=$(PATHS_DB) PATHS_CORNER=$$corner PATHS_SPEF=$(CHECK_SPEF) $(OPENROAD_CHECK) scripts/critical_paths.tcl \
+			|| status=1; \
+	done; exit $$status
+
+# A two-cycle setup path from the hold register must fail at each corner. Its hold check moves
+# to the launch edge's next cycle as well, so the fast corner sees it too.
+check-critical-paths-selftest:
+	@test -n "$(PATHS_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	cp $(basename $(PATHS_DB)).sdc $(CHECKS)/multicycle.sdc
+	echo 'set_multicycle_path 2 -setup -from [get_cells {u_sequencer.hold*}]' >> $(CHECKS)/multicycle.sdc
+	@for corner in slow fast; do \
+		if PATHS_DB=$(PATHS_DB) PATHS_CORNER=$$corner PATHS_SDC=$(CHECKS)/multicycle.sdc PATHS_SPEF=$(CHECK_SPEF) \
+			$(OPENROAD_CHECK) scripts/critical_paths.tcl > $(CHECKS)/critical_paths_bad.log 2>&1; then \
+			echo "critical_paths.tcl passed a multicycle path at the $$corner corner"; exit 1; \
+		fi; \
+		echo "critical_paths.tcl failed as it should at the $$corner corner:"; grep '^FAIL\|exception' $(CHECKS)/critical_paths_bad.log | head -4; \
+	done
