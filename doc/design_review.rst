@@ -7,10 +7,10 @@ work, by working concrete cases through it and recomputing its budgets. Every
 finding below is fixed in the specification and the reference model, or stands
 with its reason. No requirement was eased.
 
-In the status column, written means that the test or check is in the
-repository, and planned means that it does not exist yet and covers nothing
-until it does. Bench runs are made by ``signoff run signoff/sws.toml --only
-bench`` with the named test, and results are recorded in runs/.
+The status column gives what exists and passes today. A test or run that is
+not yet run covers nothing until it does. Bench runs are the 12 runs of the
+testbench, made by ``make bench`` with the named test, and every one of them
+passes at ``CORR_LANES = 2``. Flow runs are recorded in runs/.
 
 Review of the plan
 ==================
@@ -35,7 +35,8 @@ Review of the plan
        only is an open question with the customer.
      - ``python3 model/check_model.py`` and the case generator print the
        histogram of correlator inputs for every case (right_k8, both_waves)
-     - histogram written, a record only
+     - histogram printed, a record only. The weakness stands and the question
+       is open.
    * - R2
      - At each change of dimension the last reads of one pass and the writes of
        the previous 7 cycles share a bank with the first reads of the next pass
@@ -45,7 +46,7 @@ Review of the plan
        takes 11,292 cycles, inside its 11,300.
      - R2 assertion in ``sws_sram``, active in every bench run over whole rows
        (test=row, test=random, test=workload)
-     - assertion written, bench planned
+     - assertion in ``sws_sram``, every bench run passes
    * - R3
      - At 5 or 6 lanes a pair takes 192 cycles of correlation, and sequential
        peak picking and compounding about 250. Results are lost, or the row
@@ -54,9 +55,11 @@ Review of the plan
      - Peak picking and compounding finish a pair within one pair's
        correlation time at the chosen lane count, with an assertion against a
        pair arriving while busy.
-     - R3 assertion in the peak/compound unit, test=workload printing
-       row_cycles at the chosen ``CORR_LANES``
-     - planned
+     - R3 assertions in ``sws_peak`` and ``sws_compound``, test=workload
+       printing row_cycles at the chosen ``CORR_LANES``
+     - assertions in ``sws_peak`` and ``sws_compound`` hold in every bench
+       run. test=workload passes with 28,169 cycles against 28,700 at two
+       lanes.
    * - R4
      - C0^2 = E_p E_q gives 4096, which wraps to 0 in Q0.12. A silent frame or
        an empty band gives 0/0, which a restoring divider returns as 4095.
@@ -65,7 +68,7 @@ Review of the plan
        with valid = 0, band_lo > band_hi is an empty band.
      - cases conf_saturate, silent, band_inverted, test=confidence,
        test=band
-     - cases written, bench planned
+     - passes
    * - R5
      - The bank address {p[4:1], j[4:1]} lacks p[0], the sign of k.
        Positions 2 (k = +8) and 3 (k = -8) share an address, so a mask taken
@@ -73,7 +76,7 @@ Review of the plan
      - moderate
      - The bin is formed from the sequencer's full indices and the word half.
      - case right_k8 (real part zero within rounding), model check of the mask
-     - case and model check written, bench planned
+     - passes (test=band)
    * - R6
      - With toggle request and acknowledge, a core reset alone after one update
        loads the settings again, and after two updates keeps the defaults while
@@ -83,7 +86,7 @@ Review of the plan
        idle low, so either reset alone ends a transfer.
      - test=settings, test=core_reset, test=ring_reset, test=both_resets,
        test=handshake_reset
-     - planned
+     - passes
    * - R7
      - W64^16 = (0, -32768). Negating it for the inverse gives -32768 again, so
        every inverse butterfly that needs +j uses -j.
@@ -92,7 +95,7 @@ Review of the plan
        32767.
      - model check of the inverse against a floating-point inverse, case
        bin_f16
-     - model check and case written, bench planned
+     - passes (model check, test=band)
    * - R8
      - A 0.3 ns lead on the A_CLK pins plus 0.45 ns of register skew is
        0.75 ns, over the 0.6 ns limit, and the lead clears no input hold
@@ -103,7 +106,9 @@ Review of the plan
        repair allowance.
      - sign-off setup and hold at the slow and fast corners, SRAM pins
        included, and insertion and skew over every ``clk`` sink
-     - planned
+     - not yet run, because no clock tree has been built in a recorded run.
+       Placed hold before repair is -0.289 ns at fast with ideal clocks
+       (place-7).
    * - R9
      - A complex 16x16 multiply has 1,024 partial-product bits against 288 in a
        2,600-cell correlator lane, so a butterfly lane is nearer 6,000 cells
@@ -113,7 +118,10 @@ Review of the plan
        ``CORR_LANES`` and the planned size follow the first full synthesis.
      - trial synthesis record runs/butterfly_trial.rst, then the full
        synthesis cell count in runs/
-     - planned
+     - done. A lane is 8,018 to 10,605 cells (runs/butterfly_trial.rst). The
+       full synthesis gives 101,919 cells at four lanes and 89,632 at two
+       (runs/place-timing.rst). ``CORR_LANES`` is 2, and the specification
+       states the measured size of 52,578 placed cells (place-7).
    * - R10
      - The input-bank channel was both a placement row and a keep-out.
        Registers in the band would sit up to 1,150 um from A_DOUT, whose load
@@ -123,7 +131,9 @@ Review of the plan
        hold cells and the ring. Only halos and the W0/W1 gap stay free.
      - scripts/check_floorplan.py in CI, sign-off's electrical check on the I0
        and I1 A_DOUT pins
-     - planned
+     - floorplan check passes in ``make ci``, with 1,066 of 1,066 region
+       members in the channel (place-7). Sign-off capacitance on A_DOUT not
+       yet run.
    * - R11
      - Two strips and the W0/W1 gap need 1,749 um. A 3:2 core at 53% is
        narrower than that when the cell area is below about 522,000 um2, 25%
@@ -133,13 +143,16 @@ Review of the plan
        (for example input-bank data over W0 and W1 on Metal5 and TopMetal1).
      - scripts/check_floorplan.py at the measured area, global-route overflow
        at the gap
-     - planned
+     - outline re-derived from the measured 702,459 um2: core 1,889.28 x
+       1,258.74 um, W0/W1 gap 320.0 um, so the fallback is not needed.
+       Floorplan check passes (place-7). Global routing not yet run.
 
 Second reading of the plan
 ==========================
 
 A second reading of the plan worked six more cases through it. Each fix below
-is in the specification and in the reference model.
+is in the specification, the reference model and the RTL, and each case has a
+passing test.
 
 .. list-table::
    :header-rows: 1
@@ -157,35 +170,35 @@ is in the specification and in the reference model.
      - The left-going time is negated, so a positive time is the travel time in
        the direction of propagation for both copies.
      - case both_waves
-     - case written, bench planned
+     - passes (test=confidence)
    * - S2
      - The confidence floor was carried through the ring but changed no
        result.
      - A direction whose confidence is below the floor gets weight zero,
        equality passes, and both weights zero give t = 0 with valid = 0.
      - cases floor_below, floor_equal, floor_above, test=confidence
-     - cases written, bench planned
+     - passes
    * - S3
      - A beat accepted in the cycle in which the hold takes effect was not
        written, because the input writes were held with the row engine.
      - The input stream and its input-bank writes are outside the hold, and a
        beat accepted after the buffer fills is kept in a skid register.
-     - test=backpressure, test=workload with random backpressure on both
-       streams
-     - planned
+     - test=backpressure (two rows with random backpressure on both
+       streams), test=random
+     - passes
    * - S4
      - A ring reset while the core loads the settings could hand the core a mix
        of old bits and reset values.
      - The core loads only from a snapshot register that has no reset and
        changes only when the ring answers a request.
      - test=ring_reset, test=handshake_reset
-     - planned
+     - passes
    * - S5
      - A negative correlation maximum, squared, gave a high confidence to an
        anti-correlated pair.
      - C0 <= 0 gives a confidence of 0.
-     - case antiphase
-     - case written, bench planned
+     - cases antiphase, antiphase_left
+     - passes (test=confidence)
    * - S6
      - After a core reset alone the input lost its place in a frame that the
        source was still sending, and a row could be built from the tail of one
@@ -193,4 +206,28 @@ is in the specification and in the reference model.
      - After a core reset the next accepted beat is beat 0. A frame is kept
        only with TLAST on beat 511, so the cut frame ends early and is dropped.
      - test=core_reset, test=tlast
-     - planned
+     - passes
+
+Changes since the review
+========================
+
+The implementation departs from the reviewed plan in the points below. They
+are described in the specification, sections Floorplan and Power grid, and
+have not been through a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - effect to be reviewed
+   * - strips at the core edges, W0/W1 gap 320 um, halos 20 um
+     - routing at the strip ends and through the gap, clock distances to the
+       strips
+   * - input-bank region removed before legalization
+     - hold cells added after placement are not kept near the I0 and I1
+       A_DOUT pins (finding R10)
+   * - no Metal5 stripes over the logic
+     - static drop along the Metal1 rails between TopMetal1 stacks
+   * - ``CORR_LANES = 2``
+     - row margin of 531 cycles, pair time of 544 cycles

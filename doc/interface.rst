@@ -145,8 +145,8 @@ Ports
      - output delay 25% of the period (10 ns in shift)
 
 The module header lists the ports in the order of this table. The top level has
-one parameter, ``CORR_LANES``, which changes the row time but nothing else at
-the ports. Every budget holds in both modes, with a minimum of 0 ns for hold.
+one parameter, ``CORR_LANES`` (2 as built), which changes the row time but
+nothing else at the ports. Every budget holds in both modes, with a minimum of 0 ns for hold.
 Clock pins are driven by ``sg13g2_buf_4`` and every other input by
 ``sg13g2_buf_2``. Outputs drive 10 fF, and 25 fF on the east edge. Every stream
 input and output is registered next to its pin, and no output depends
@@ -204,13 +204,37 @@ Input buffer
 ------------
 
 The input buffer holds one frame. It is full from the acceptance of the TLAST of
-a kept frame until the row's load pass has read it, which takes about 570
-``clk`` cycles when the engine is idle and waits for the current row otherwise.
-If the TLAST of a kept frame is accepted at edge n, at most one further beat is
-accepted (at edge n+1). That beat is kept in a skid register and is written
-first, as the next frame's beat 0, once the buffer is free. ``s_axis_tready`` is
-low from edge n+1 until the buffer is free. The input stream is never held by
-output backpressure, so no accepted beat is ever lost.
+a kept frame until the row's load pass has read it. If the TLAST of a kept frame
+is accepted at edge n, at most one further beat is accepted (at edge n+1). That
+beat is kept in a skid register and is written first, as the next frame's beat
+0, once the buffer is free. ``s_axis_tready`` is low from edge n+1 until the
+buffer is free. The input stream is never held by output backpressure, so no
+accepted beat is ever lost.
+
+The row start is the ``clk`` edge at which the row engine leaves idle. It needs
+a complete frame in the buffer, the end of the previous row's correlation, the
+end of this row's settings handshake and the hold enable low. The buffer frees
+exactly 520 edges after the row start: ``s_axis_tready`` is high after edge
+r+520 when the row starts at edge r, and a beat presented then is accepted at
+edge r+521. When the skid register holds a beat, that beat is written in the
+cycle after edge r+520 and ``s_axis_tready`` rises one edge later, after edge
+r+521. The figures below assume an empty skid register.
+
+.. list-table:: Buffer release
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - ``s_axis_tready`` high after edge
+   * - engine idle, TLAST of a kept frame accepted at edge n
+     - n+523+k, where the settings request rises at edge n+2 and the core
+       loads the settings k edges later (specification, section Settings
+       handshake)
+   * - row start held by the output (two results waiting)
+     - e+522, where e is the edge at which the next output beat leaves. The
+       hold falls at e+1 and the row starts at e+2.
+
+The backpressure run (test=backpressure) checks the held case.
 
 Output stream
 =============

@@ -19,83 +19,156 @@ normalized correlation peak. One 64-bit result leaves for each of the 30
 position pairs of a row. The block is one flat hard macro in IHP SG13G2 (top
 module ``sws``) closed at 143 MHz at the slow corner (1.08 V, 125 C), with hold
 also closed at the fast corner. It holds six ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-SRAMs and about 33,000 placed cells. A partition was rejected because the hold
-enable, the twiddle bus and the reference-sample broadcast span the block as
-single-cycle nets.
+SRAMs and, at ``CORR_LANES = 2``, 52,578 placed cells (run place-7). A partition
+was rejected because the hold enable, the twiddle bus and the reference-sample
+broadcast span the block as single-cycle nets.
 
 The ports, the ring registers and their timing are given in the interface
-specification.
+specification, and the outline, pins, supplies and views in the integration
+notes.
 
 Units
 =====
 
-The sizing parameter is ``CORR_LANES`` (2 to 6). It is 4 until the first full
-synthesis, and is then set to the value that brings the placed cell count
-nearest 33,000. The cell counts below are planned estimates.
+The sizing parameter is ``CORR_LANES`` (2 to 6). It was set to 2 after the
+first full synthesis, because 2 is the value that brings the placed cell count
+nearest the planned 33,000, and it is also the lowest value allowed. The
+planned estimates are kept beside the measured figures where a unit has been
+measured on its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 34 8 14
+   :widths: 24 26 8 12 30
 
    * - unit
      - module
      - count
      - planned cells
+     - measured cells
    * - input stream, frame check, input-bank writes
      - ``sws_in_stream``
      - 1
      - 700
+     -
    * - sequencer (row phases, bank schedule, addresses, hold, settings)
      - ``sws_sequencer``
      - 1
      - 2,000
+     -
    * - bank switch and SRAM access registers
      - ``sws_bank_port``
      - 6
      - 1,800 in all
+     -
    * - radix-2 butterfly lane
      - ``sws_butterfly``
      - 2
      - 6,000 each
+     - 8,018 to 10,605 each (trial synthesis, stock and speed mapping,
+       runs/butterfly_trial.rst)
    * - twiddle table
      - ``sws_twiddle``
      - 1
      - 400
+     -
    * - mask unit
      - ``sws_mask``
      - 1
      - 400
+     -
    * - correlator feed (reference broadcast, delay line, energies)
      - ``sws_corr_feed``
      - 1
      - 1,500
+     -
    * - correlator lane
      - ``sws_corr_lane``
-     - ``CORR_LANES``
+     - 2
      - 2,600 each
+     - about 3,100 each (first full synthesis, four lanes against two)
    * - peak picking
      - ``sws_peak``
      - 1
      - 1,800
+     - about 4,800 (first full synthesis)
    * - confidence compounding
      - ``sws_compound``
      - 1
      - 2,500
+     -
    * - output stream with skid buffer
      - ``sws_out_stream``
      - 1
      - 500
+     -
    * - register ring and settings handshake
      - ``sws_ring``
      - 1
      - 400
+     -
    * - wrappers
      - ``sws_sram``, ``sws_clock_gate``, ``sws_sync``, ``sws_reset_sync``
      -
      -
+     -
 
-The butterfly lane is the least certain estimate because of its four 16x16
-products, so it is synthesized alone before the full synthesis.
+Size
+----
+
+The architecture plan's size of about 33,000 placed cells is not met. The butterfly lanes
+and peak picking are larger than planned, and the kit has no flip-flop without
+a reset pin, so a datapath flop is ``sg13g2_dfrbpq_1`` with RESET_B tied high
+through its own tie cell. Synthesis also drives long nets through trees of ABC
+buffers, which the floorplan step removes and placement repairs again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - figure
+     - planned
+     - measured
+     - source
+   * - synthesized cells, ``CORR_LANES = 4``
+     -
+     - 101,919, about 51,900 of them ABC buffers
+     - first full synthesis (``make synth``)
+   * - synthesized cells, ``CORR_LANES = 2``
+     -
+     - 89,632, 45,599 of them ABC buffers
+     - floorplan generator, place-7
+   * - logic cells without ABC buffers
+     - about 35,000
+     - 44,033
+     - floorplan generator, place-7
+   * - cell area, flops counted as scan flops, tie cells included
+     - 700,000 um2
+     - 702,459 um2
+     - floorplan generator, place-7
+   * - placed cells
+     - about 39,000
+     - 52,578
+     - place-7
+   * - placed cell area
+     -
+     - 739,571 um2
+     - place-7
+   * - tie cells (4,691 high, 848 low)
+     - none
+     - 5,539, of which 4,299 hold a flop's RESET_B high
+     - placed DEF of place-7
+   * - scan flops
+     -
+     - 4,733
+     - place-7, floorplan check
+   * - clock gates (``sg13g2_slgcp_1``)
+     -
+     - 56
+     - place-7
+
+The cell area, not the cell count, sets the outline, and it came out within
+0.4% of the plan, so the outline is as planned (section Floorplan). The clock
+tree and hold repair will add cells.
 
 Formats
 =======
@@ -388,76 +461,107 @@ input banks after the load pass has read them, so input and output do not
 pause the block unless they are held back. The next row may start while peak
 picking and compounding finish the last pair.
 
-.. list-table:: Row phases
+Lanes take adjacent lags of one pair, from lag -7 up, so a pair takes
+ceil(15/L) passes at L = ``CORR_LANES``. A pass streams the 64 samples of the
+pair through the lanes after a fill of 2 (L/2 + 1) cycles (integer division),
+which loads the compared-sample delay line. Starting and ending the
+correlation take 4 cycles.
+
+.. list-table:: Row phases at ``CORR_LANES = 2``
    :header-rows: 1
-   :widths: 48 52
+   :widths: 60 20 20
 
    * - phase
      - cycles
-   * - settings handshake
-     - 50 (budget)
-   * - load pass, with its drain
+     - source
+   * - settings handshake and return to idle
+     - 33
+     - test=workload
+   * - load pass, 512 cycles and a drain of 7
      - 520
+     - derived
    * - forward transform, 11 stages of 512 and two drains of 7
      - 5,646
+     - derived
    * - inverse transform, 11 stages of 512 and two drains of 7
      - 5,646
-   * - correlation, 30 pairs of ceil(15/L) passes of 64 cycles
-     - 1,920 ceil(15/L)
-   * - last pair through peak and compounding, row turnaround
-     - 300
+     - derived
+   * - correlation, 30 pairs of 8 passes of 68 cycles, and 4
+     - 16,324
+     - derived
+   * - row, output never stalled
+     - 28,169
+     - test=workload
 
-The limit is 14,300 + 28,800/L cycles a row at L = ``CORR_LANES``, which the
-requirements split into 11,300 for the transform, 28,800/L for correlation and
-3,000 of overhead. The transform takes 22 x 512 + 4 x 7 = 11,292 cycles. Lanes
-take adjacent lags of one pair, so where 15 is not a multiple of L the last pass
-leaves lanes idle and the correlation runs over its share. The overhead absorbs
-that excess at every lane count.
+The handshake figure is the measured row less the other phases. The last pair
+goes through peak picking and compounding while the next row runs its
+handshake and load pass, so it adds nothing to the row.
 
-.. list-table:: Cycle budget
+The limit is 14,300 + 28,800/L cycles a row, which the requirements split into
+11,300 for the transform, 28,800/L for correlation and 3,000 of overhead. The
+transform takes 22 x 512 + 4 x 7 = 11,292 cycles. At two lanes the correlation
+takes 1,924 cycles more than its share of 14,400, because of the fill and the
+last pass, and the overhead absorbs that excess.
+
+.. list-table:: Cycle budget by lane count
    :header-rows: 1
-   :widths: 10 18 18 18 18 18
+   :widths: 8 10 12 14 18 14 12 12
 
    * - L
+     - passes
+     - pass cycles
      - pair time
      - correlation
      - row
      - limit
      - margin
    * - 2
-     - 512
-     - 15,360
-     - 27,522
+     - 8
+     - 68
+     - 544
+     - 16,324
+     - 28,169
      - 28,700
-     - 1,178
+     - 531
    * - 3
-     - 320
-     - 9,600
-     - 21,762
+     - 5
+     - 68
+     - 340
+     - 10,204
+     - 22,046
      - 23,900
-     - 2,138
+     - 1,854
    * - 4
-     - 256
-     - 7,680
-     - 19,842
+     - 4
+     - 70
+     - 280
+     - 8,404
+     - 20,243
      - 21,500
-     - 1,658
+     - 1,257
    * - 5
-     - 192
-     - 5,760
-     - 17,922
+     - 3
+     - 70
+     - 210
+     - 6,304
+     - 18,148
      - 20,060
-     - 2,138
+     - 1,912
    * - 6
-     - 192
-     - 5,760
-     - 17,922
+     - 3
+     - 72
+     - 216
+     - 6,484
+     - 18,326
      - 19,100
-     - 1,178
+     - 774
 
-The row figures are planned upper bounds with an idle output. The workload run
-of the testbench measures the row and prints ``FIGURE row_cycles N`` and
-``FIGURE lanes N``.
+The row at two lanes is the figure that the workload run prints
+(``FIGURE row_cycles 28169``, ``FIGURE lanes 2``). The rows at the other lane
+counts were measured with the same frames on a development testbench before
+``CORR_LANES`` was set, and the block is no longer built at those counts. Six
+lanes are slower than five, because both take three passes and the fill grows
+with the lane count. The row figures hold with the output never stalled.
 
 Correlation, peak and compounding
 =================================
@@ -516,9 +620,9 @@ t = trunc((wL tL + wR tR) / (wL + wR)) with valid = 1.
      - t = 0, valid = 0
 
 A floor of 0 passes every confidence. Peak picking and compounding must finish a
-pair within one pair's correlation time at the chosen lane count (192 cycles at
-5 or 6 lanes), and an assertion in that unit fails if a pair arrives while the
-unit is busy.
+pair within one pair's correlation time at the chosen lane count (544 cycles at
+two lanes, 210 at five), and an assertion in ``sws_peak`` and one in
+``sws_compound`` fail if a pair arrives while the unit is busy.
 
 Hold enable
 ===========
@@ -690,128 +794,220 @@ input and needs a following flop to settle before the value reaches scan_out.
 Floorplan
 =========
 
-The figures in this section are planned. The cell area will be measured by the
-first full synthesis, and the outline is fixed at RTL freeze from that measured
-area with the same rules.
+The floorplan is generated by ``flow/floorplan.py`` from the synthesized
+netlist and ``flow/floorplan.toml`` (``make floorplan``). The figures below are
+those of run place-7, whose floorplan check (``make check-floorplan``) passes.
+Coordinates are in um from the lower left corner of the die.
 
 Outline
 -------
 
 The core is a 3:2 rectangle at 53% starting utilization with the macros
-counted. Each SRAM is 784.48 x 118.78 um (93,180.5 um2) by its LEF, so the six
-take 559,083 um2.
+counted, sized from the measured cell area. Each SRAM is 784.48 x 118.78 um
+(93,180.5 um2) by its LEF, so the six take 559,083 um2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 56 44
 
    * - quantity
-     - planned value
-   * - cell area
-     - 700,000 um2 (about 33,000 placed cells)
+     - value
+   * - cell area, flops counted as scan flops, ABC buffers left out
+     - 702,459 um2
    * - cell and macro area
-     - 1,259,083 um2
-   * - core area at 53%
-     - 2,375,629 um2
-   * - core width, sqrt(1.5 A)
-     - 1,887.7 um
-   * - core height, width / 1.5
-     - 1,258.5 um
+     - 1,261,542 um2
+   * - core, width sqrt(1.5 A) on the site grid, height on the row grid
+     - 1,889.28 x 1,258.74 um (333 rows of 3.78 um)
+   * - starting utilization
+     - 53.0%
+   * - die, with margins of 10.08 um and 11.34 um
+     - 1,909.44 x 1,281.42 um
    * - macro share of the core
      - 23.5%
-   * - cell utilization of the area outside the macros
-     - 38.5%
+   * - cell utilization outside the macros
+     - 38.6%
+   * - utilization after placement (739,571 um2 of cells)
+     - 54.6%
 
-Two strips side by side need 2 x 784.48 + 180 = 1,749.0 um. A 3:2 core at 53%
-reaches that width at 2,039,241 um2, which holds 521,714 um2 of cells. If the
-measured cell area is below about 522,000 um2 (25% under the plan), the outline
-stays 3:2 at 53% and the floorplan changes, for example by routing the
-input-bank read data over W0 and W1 on Metal5 and TopMetal1.
+W0 and W1 stand at the two side edges, so the gap between them is the core
+width less two strips, 320.0 um. The generator stops below 140 um, which is two
+20 um halos and 100 um of routing for the input-bank read data. The core reaches
+that width at a cell area of about 473,000 um2, 33% under the measured area.
 
 Macros and regions
 ------------------
 
-The strips block Metal1 to Metal4 and have every pin on one long edge, with
-clock, address and controls near the middle (A_CLK 386.4 um from the strip's
-end) and the data bits spread along the length. In orientation R0 the pins face
-south. Every row uses the same x positions, centred, so each strip is 69.4 um in
-from its side edge and the two strips of a row are 180 um apart.
+The strips block Metal1 to Metal4 and have every pin on their south edge in
+orientation R0, with clock, address and controls near the middle (A_CLK
+386.4 um from the west end) and the data bits spread along the length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 12 14 38
+
+   * - macro
+     - lower left corner
+     - orientation
+     - pins face
+     - place
+   * - I0
+     - 10.08, 1,149.12
+     - R0
+     - south
+     - north edge, west corner
+   * - I1
+     - 804.48, 1,149.12
+     - R0
+     - south
+     - north edge, east of I0
+   * - W0
+     - 10.08, 960.12
+     - R0
+     - south
+     - west edge, below the channel
+   * - W1
+     - 1,114.56, 960.12
+     - R0
+     - south
+     - east edge, below the channel
+   * - W2
+     - 269.76, 11.34
+     - MX
+     - north
+     - south edge, 259.7 um from the west corner
+   * - W3
+     - 1,114.56, 11.34
+     - MX
+     - north
+     - south-east corner
 
 .. list-table::
    :header-rows: 1
    :widths: 24 26 50
 
    * - place
-     - y (um)
+     - y
      - contents
    * - north row
-     - 1,139.7 to 1,258.5
-     - I0 (west) and I1 (east), R0, pins facing south
+     - 1,149.12 to 1,267.90
+     - I0 and I1, 9.9 um apart, and the ring strip of 310.4 um east of I1
    * - channel
-     - 1,069.7 to 1,139.7
-     - placement region for the input-bank access and read registers, their
-       hold delay cells, the input-bank write path and the register ring at its
-       east end
+     - 1,078.90 to 1,149.12
+     - the input-bank region, 10 rows from 1,099.98 to 1,137.78 over the
+       full core width: input-bank access and read registers, their clock
+       gates, the register ring and its reset synchronizer (1,066 cells)
    * - second row
-     - 950.9 to 1,069.7
-     - W0 (west) and W1 (east), R0, pins facing south
+     - 960.12 to 1,078.90
+     - W0 and W1, 320.0 um apart
    * - band
-     - 118.8 to 950.9
-     - input stream at the west edge, sequencer, butterfly lanes with the
-       twiddle table and mask at the centre, correlator feed and lanes east of
-       centre, peak and compounding, output stream at the east edge
+     - 130.12 to 960.12
+     - 830.0 um tall, 810.0 um inside the halos: input stream at the west
+       edge, sequencer, butterfly lanes with the twiddle table and mask,
+       correlator feed and lanes, peak and compounding, output stream at the
+       east edge
    * - south row
-     - 0 to 118.8
-     - W2 (west) and W3 (east), MX, pins facing north
+     - 11.34 to 130.12
+     - W2 and W3, 60.3 um apart, with the scan pins between them
 
-The west strips span x = 69.4 to 853.9 um and the east strips x = 1,033.9 to
-1,818.3 um.
+Halos are 20 um on the three edges of a strip without pins and 10 um on its pin
+edge, so that the access registers sit at the pins. The whole W0/W1 gap, from
+W0's pin-edge halo to the lower edge of the channel, is kept free of cells.
+Keep-outs are made by cutting the placement rows, because the global placer
+counts every placement blockage inside the input-bank region and then diverges
+(GPL-0305).
 
-Halos are 40 um at the ends of each strip and 10 um along its long edges. The
-W0/W1 gap of 180 um is two 40 um halos and 100 um of routing, which gives 208
-tracks on each of Metal2 and Metal4 (pitch 0.48 um) for about 200 nets from the
-channel into the band, under half of the vertical tracks. The gap and the halos
-stay free of cells, and nothing else is kept out.
+The input-bank region holds every register that samples an I0 or I1 A_DOUT pin
+within the 350 um of wire that the pin's load limit of 0.064 pF allows. It
+guides global placement only and is removed before legalization, because the
+detailed placer rejects every fence tried (runs/place-fence.rst).
+Legalization moves cells by 3.3 um on average, and in place-7 all 1,066
+members lie in the channel. Nothing keeps cells that later steps add, such as
+hold buffers, in the channel.
 
-The channel is 70 um between strips and 50 um (13 rows of 3.78 um) inside the
-halos, about 92,800 um2 of rows. Its contents are about 30,000 um2, so every
-input-bank read register sits within the 350 um of wire that the A_DOUT load
-limit of 0.064 pF allows. The band is 832.1 um between strips and 812.1 um
-inside the halos. The four working banks face it from above and below, so the
-butterfly lanes at its centre are about 400 um from every bank. Read and write
-registers of each bank sit in a row along its pin edge. The correlator lanes are
-placed in lag order along the reference-sample bus, which is buffered from its
-midpoint, and their cells may be ordered by the slack-weighted method of the
-reference document on linear cell placement with net delay reserves.
+The correlator lanes are not given a placement of their own. The slack-weighted
+placement of the reference document on linear cell placement with net delay
+reserves has not been used.
+
+Departures from the plan
+------------------------
+
+The measured cell area is within 0.4% of the plan's 700,000 um2, so the outline
+is as planned and the fallback of finding R11 of the design review (input-bank
+read data over W0 and W1 on Metal5 and TopMetal1) is not needed. The
+arrangement inside the outline differs from the architecture plan, section
+Floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 26 30
+
+   * - item
+     - plan
+     - as built
+     - reason
+   * - north row
+     - I0 and I1 centred, 180 um apart
+     - side by side from the west edge
+     - frees a strip of 310.4 um at the north-east corner for the ring pins
+   * - second row
+     - W0 and W1 centred, 180 um apart
+     - at the west and east edges, 320.0 um apart
+     - the widest gap for the input-bank read data into the band
+   * - south row
+     - W2 and W3 centred, W2 set in from the west
+     - W3 at the south-east corner, W2 60.3 um west of it
+     - 259.7 um of free corner around the clock pin, and room for the scan
+       pins between the strips
+   * - halos
+     - 40 um at the strip ends, 10 um on the long edges
+     - 20 um on three edges, 10 um on the pin edge
+     - the 140 um gap minimum above assumes them. No cell lies in a halo
+       (floorplan check), and routing at the strip ends is not yet checked
+   * - input-bank region
+     - a fence for placement
+     - guides global placement only
+     - the detailed placer rejects the fence (DPL-0033, DPL-0008)
 
 Pins
 ----
 
+Every interface has its own range on one edge, and the pin placer chooses the
+order within a range. The ranges and the positions of place-7 are listed in the
+integration notes, section Pins.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 14 56
 
    * - pins
+     - edge
      - place
    * - ``clk``, ``rst_n``
-     - southwest corner, west of W2
+     - south
+     - the clock corner, west of W2
    * - ``s_axis_*``
-     - west edge, within the band
+     - west
+     - within the band
    * - ``m_axis_*``
-     - east edge, within the band
+     - east
+     - within the band
    * - ``ring_*``
-     - north edge, east of I1
+     - north
+     - the ring strip, east of I1
    * - ``scan_*``
-     - south edge, between W2 and W3
+     - south
+     - between W2 and W3
 
 Clock tree
 ==========
 
-The clock enters at the southwest corner. A placed trunk of buffers carries it
-to the centre of the band (943.9, 534.8 um), 1,479 um of Manhattan distance, and
-an H-tree spreads it from there to four quadrants and the two SRAM rows. The
-farthest sinks, at the two ends of the channel, are about 1,475 um from the
-centre, and the I1 clock pin is 1,081 um away.
+The clock tree is not yet built in a recorded run, so this section is the plan
+with the geometry of the floorplan as built. The clock enters at the south-west
+corner (48.5, 0). A placed trunk of buffers carries it to the centre of the
+band (954.7, 545.1), 1,451 um of Manhattan distance, and an H-tree spreads it
+from there to four quadrants and the two SRAM rows. The farthest sinks, at the
+two ends of the channel, are about 1,520 um from the centre, and the farthest
+A_CLK pin (I0) is 1,162 um away.
 
 .. list-table::
    :header-rows: 1
@@ -839,14 +1035,79 @@ small tree from the north edge.
 Power grid
 ==========
 
-The grid has Metal1 rails along the rows, horizontal Metal5 stripes and
-vertical TopMetal1 straps, which are the block's supply pins. Each SRAM gets a
-macro grid of Metal5 stripes across its Metal4 supply pins, with VDD! and
-VDDARRAY! joined to VDD and VSS! to VSS. TopMetal2 is left to the chip grid, and
-no signal is routed above TopMetal1.
+The grid is written in ``flow/pdn.tcl``. The Metal1 rails connect straight to
+vertical TopMetal1 straps, which are the block's supply pins, and each SRAM has
+a macro grid of Metal5 stripes across its Metal4 supply pins, with VDD! and
+VDDARRAY! joined to VDD and VSS! to VSS. TopMetal2 is left to the chip grid,
+and no signal is routed above TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - layer
+     - shapes
+     - connects
+   * - Metal1
+     - rails along the rows, 0.44 um
+     - every standard cell
+   * - Metal5
+     - over each SRAM only, stripes 2.0 um wide at 15.0 um pitch
+     - the SRAM's Metal4 supply pins to TopMetal1
+   * - TopMetal1
+     - vertical straps 4.0 um wide over the full die height, 75.6 um
+       pitch for each net, VSS at x = 23.68 + 75.6 n and VDD at
+       x = 61.48 + 75.6 n (n = 0 to 24)
+     - the Metal1 rails through via stacks, and the chip grid above
+
+The plan's horizontal Metal5 stripes over the logic are not built. With them,
+pdngen left the rails near each stripe unconnected (PDN-0179), because a Metal5
+stripe keeps the Metal1 to TopMetal1 stacks of the other net off the nearest
+rails. This is an open item, because the grid now carries the current of the
+rails along Metal1 over half a strap pitch (37.8 um) to the nearest stack.
 
 The static drop target is 2% of the rail (21.6 mV at 1.08 V) inside the 3%
 limit (32.4 mV) for each rail. The 3% is the block's share of the chip's
-budget, and the chip grid's own drop adds to it. The drop is measured with the
-power of the workload run, fed only where the chip's TopMetal2 straps cross the
-TopMetal1 straps, at the pitch given in the integration notes.
+budget, and the chip grid's own drop adds to it. The drop is to be measured
+with the power of the workload run, fed only where the chip's TopMetal2 straps
+cross the TopMetal1 straps. It has not yet been measured.
+
+Verification
+============
+
+The testbench ``tb/sws_tb.sv`` checks every result bit-exact against the
+reference model's cases in tests/cases. All 12 of its runs pass in
+``make bench``, which also runs coverage (at least 90% of lines and branches,
+met) and mutants (26 of 30 killed over all modules, 18 of 20 in control
+logic). The assertions in ``sws_sram``, ``sws_peak``, ``sws_compound``,
+``sws_corr_feed``, ``sws_in_stream`` and ``sws_bank_port`` are active in every
+run.
+
+Each surviving mutant is unreachable or equivalent, for the reason below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - mutant
+     - reason it survives
+   * - a bit of the high half of an energy accumulator in ``sws_corr_feed``
+     - unreachable. After 22 halving stages a correlator input is a few levels
+       wide, so an energy is at most about 5,000, below 2^15, and the high
+       half stays zero.
+   * - ``finish_reference`` stuck at 0 in ``sws_corr_feed`` (control)
+     - unreachable for the same energy bound. The cycle that it enables only
+       adds the last carry of the low half into the high half, and an energy
+       below 2^15 gives no carry.
+   * - A_MEN of W2 stuck at 1
+     - equivalent. The extra access repeats a held access at the same
+       address with the same data, so the read register sees the same word.
+   * - ``read_pending`` of I0 stuck at 1 (control)
+     - equivalent. The SRAM output changes only on a read, so reloading the
+       read register with A_DOUT gives the word that it already holds.
+   * - bit 3 of the step decode at step 22 in ``sws_sequencer``
+     - unreachable. The step counter ends at 22 and never reaches 30, the
+       only step that the changed decode would also match.
+   * - the test for -32768 in the mask's negation
+     - unreachable. In-band imaginary parts after the last forward stage stay
+       below about 20,860 in magnitude, so -32768 never reaches the mask.
