@@ -3,7 +3,7 @@ NUM_CORES ?= 8
 SHELL := /bin/bash
 SIGNOFF ?= signoff
 
-WORK := build/flow
+WORK ?= build/flow
 RESULTS := $(WORK)/results/ihp-sg13g2/sws/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/sws/base
 STAMPS := $(WORK)/stamps
@@ -22,8 +22,12 @@ FLOORPLAN_INPUTS := flow/floorplan.py flow/floorplan.toml flow/post_floorplan.tc
 	flow/make_tracks.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/io_constraints.tcl flow/pre_detail_place.tcl flow/post_place.tcl \
 	flow/place_image.tcl
+CTS_INPUTS := flow/post_cts.tcl flow/clock_report.tcl
+ROUTE_INPUTS := flow/fastroute.tcl
+FINISH_INPUTS := flow/route_image.tcl
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-selftest bench ci clean FORCE
+.PHONY: all synth floorplan place cts route finish early check-floorplan check-floorplan-selftest bench ci \
+	signoff signoff-checks clean FORCE
 
 all: place
 
@@ -37,6 +41,9 @@ $(STAMPS)/%.sha: FORCE
 INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
+INPUTS_cts = $(CTS_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_finish = $(FINISH_INPUTS)
 
 # run-time copies of the SRAM views with A_DOUT's capacitance limit in the file's own unit
 SRAM_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(WORK)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(corner).lib)
@@ -78,6 +85,49 @@ $(WORK)/place.done: $(WORK)/floorplan.done $(STAMPS)/place.sha
 	cat $(REPORTS)/3_place_summary.txt
 	touch $@
 
+# clock tree, with timing repair against the built tree
+cts: $(WORK)/cts.done
+
+$(WORK)/cts.done: $(WORK)/place.done $(STAMPS)/cts.sha
+	$(ORFS) clean_cts
+	$(ORFS) cts
+	for corner in slow fast; do \
+		SWS_CORNER=$$corner RESULTS_DIR=$(RESULTS) WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) \
+			openroad -no_init -exit flow/clock_report.tcl > $(REPORTS)/4_clock_$$corner.txt 2>&1 || exit 1; \
+		grep 'insertion' $(REPORTS)/4_clock_$$corner.txt; \
+	done
+	touch $@
+
+# global route with antenna repair, detailed route and fill cells
+route: $(WORK)/route.done
+
+$(WORK)/route.done: $(WORK)/cts.done $(STAMPS)/route.sha
+	$(ORFS) clean_route
+	$(ORFS) route
+	touch $@
+
+# final report, GDS and the layout picture
+finish: $(WORK)/finish.done
+
+$(WORK)/finish.done: $(WORK)/route.done $(STAMPS)/finish.sha
+	$(ORFS) clean_finish
+	$(ORFS) finish
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
+		openroad -no_init -exit flow/route_image.tcl > $(WORK)/route_image.log 2>&1
+	touch $@
+
+# the project's own checks on the routed design, listed by flow/checks.mk
+-include flow/checks.mk
+SIGNOFF_CHECKS ?=
+
+signoff-checks: finish $(SIGNOFF_CHECKS)
+
+# every stage from a clean tree, then every check of the sign-off command and the project's own
+signoff: clean
+	$(MAKE) --no-print-directory finish
+	$(SIGNOFF) run signoff/sws.toml -j $(NUM_CORES) --out build/signoff/sws; status=$$?; \
+		$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
+
 # sign-off's constraint checks on the placed database
 early: place
 	$(SIGNOFF) run signoff/sws.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
@@ -112,4 +162,4 @@ bench:
 ci: bench place early check-floorplan check-floorplan-selftest
 
 clean:
-	rm -rf $(WORK) build/signoff/early build/signoff/bench build/selftest
+	rm -rf $(WORK) build/signoff/early build/signoff/bench build/signoff/sws build/selftest

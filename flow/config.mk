@@ -55,5 +55,19 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
 
-# route and finish
+# global route
+# The layer adjustments are set just before global routing, so that placement keeps the
+# platform's routability model and its results stay as they were.
+export PRE_GLOBAL_ROUTE_TCL = flow/fastroute.tcl
+# Repair runs again on global-route parasitics, because nets from the band to the channel
+# registers detour around the SRAM strips and come out far longer than placement estimates.
+export SKIP_INCREMENTAL_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# finish
+# plain fill only, because decap cells break M1.b next to some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

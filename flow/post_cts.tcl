@@ -6,6 +6,11 @@ read_sdc $::env(SWS_SDC_FILE)
 # flop into the next one's scan input are timed here and get their hold repair.
 unset_case_analysis [get_ports scan_en]
 
+# scan_en was a constant until now, so its 4,800 loads have no buffer tree yet
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -56,6 +56,14 @@ if {$ring_chain != 8} {
     $last disconnect
     $first connect $last_net
     $last connect $first_net
+
+    # Each port's net must carry the port's name, or the netlist writer joins the port to the
+    # other net and the port buffers added later are left undriven.
+    set first_name [$first_net getName]
+    set last_name [$last_net getName]
+    $first_net rename "${first_name}_swap"
+    $last_net rename $first_name
+    $first_net rename $last_name
   }
 }
 set clocks [lmap bit {0 1 2 3 4 5 6 7 8} {chain_clock $block $ring_registers $bit}]
@@ -94,6 +102,11 @@ foreach bit {0 1 2 3 4 5 6 7 8} {
   $before_scan connect $tail_net
   $port disconnect
   $port connect $before_net
+  set tail_name [$tail_net getName]
+  set before_name [$before_net getName]
+  $tail_net rename "${tail_name}_swap"
+  $before_net rename $tail_name
+  $tail_net rename $before_name
   puts "chain $bit now ends on [$before getName], after [$tail getName]"
 }
 

@@ -1,10 +1,16 @@
 include = "signoff/sws.limits.toml"
 design = "design.json"
+# DRC with the extra rules on a 2.4 mm2 die, and gate-level runs at 55,000 cells, outlast the stock time-outs
+patience = 3
+
+# the flow's variant, for a trial layout beside the main one
+[vars]
+variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/sws/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/sws/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/sws/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/sws/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/sws/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
