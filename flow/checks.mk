@@ -13,6 +13,8 @@ OPENROAD_CHECK = openroad -no_init -exit -threads 4
 .PHONY: check-scan check-scan-selftest check-four-state check-four-state-selftest check-clock-tree \
 	check-clock-tree-selftest check-critical-paths check-critical-paths-selftest checks
 
+SIGNOFF_CHECKS = checks
+
 checks: check-scan check-four-state check-clock-tree check-critical-paths
 
 # scan shift through every chain of the placed netlist

@@ -134,7 +134,7 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      - -131.4
      - -0.200 (slow), -0.127 (fast)
      -
-     - SIGNOFF_DRC
+     - 0 so far, DRC unfinished
      - 837,670
      - signoff-1.rst
 

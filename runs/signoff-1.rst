@@ -37,7 +37,7 @@ slow, typical and fast corners. The verdict and each check's key figure:
      - SRAMs as black boxes
    * - drc
      - not finished
-     - the kit's deck with the extra rules was still running after 45 minutes when this record was written
+     - no marker in the main deck (front end, back end, wells) or in five of the six parts of the extra rules; part 4 was still running after 61 minutes when this record was written
    * - corners, parasitics, constrained, clocks, exceptions, sdc
      - PASS
      -
@@ -211,6 +211,10 @@ the specification's 2.7 ns, and skew 0.43 ns (see the clock tree record).
 
 Not checked
 -----------
+
+The verdict of this run was not in when this record was written, because DRC with the extra rules
+was still running. Its last line and ``report.json`` are in ``build/signoff/sws``, and the run
+writes ``runs/signoff.csv`` when it ends.
 
 The drop figures come from a grid fed over every TopMetal1 pin shape, not at the points where
 the chip's TopMetal2 straps will land, so they understate the drop (``power.sources`` is not set).
