@@ -227,7 +227,7 @@ r+521. The figures below assume an empty skid register.
    * - case
      - ``s_axis_tready`` high after edge
    * - engine idle, TLAST of a kept frame accepted at edge n
-     - n+523+k, where the settings request rises at edge n+2 and the core
+     - n+524+k, where the settings request rises at edge n+3 and the core
        loads the settings k edges later (specification, section Settings
        handshake)
    * - row start held by the output (two results waiting)

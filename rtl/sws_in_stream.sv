@@ -43,6 +43,8 @@ module sws_in_stream (
   logic        frame_kept;
   logic        full_next;
   logic        skid_next;
+  logic        write_next;
+  logic        write_clk;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -121,13 +123,34 @@ module sws_in_stream (
     end
   end
 
-  assign frame_ready = full;
+  // input-bank write register
+  // The bank access registers sit in the channel beyond the working-bank row, so each write is
+  // registered here first and frame_ready waits one cycle more, which keeps the last write of a
+  // frame ahead of the load pass.
+  assign write_next = beat_taken & ~discard;
 
-  // input-bank writes by beat index
-  assign write_valid = beat_taken & ~discard;
-  assign write_bank = beat_count[0];
-  assign write_address = beat_count[8:1];
-  assign write_data = beat_data;
+  sws_clock_gate u_gate_write (
+    .clk        (clk),
+    .enable     (write_next),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      frame_ready <= 1'b0;
+    end else begin
+      write_valid <= write_next;
+      frame_ready <= full;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_bank <= beat_count[0];
+    write_address <= beat_count[8:1];
+    write_data <= beat_data;
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

@@ -124,17 +124,6 @@ module sws_mask (
     end
   end
 
-  // lanes to word samples
-  logic [31:0] a_even;
-  logic [31:0] a_odd;
-  logic [31:0] b_even;
-  logic [31:0] b_odd;
-
-  assign a_even = lane0_top;
-  assign a_odd = output_inner ? lane0_bottom : lane1_top;
-  assign b_even = output_inner ? lane1_top : lane0_bottom;
-  assign b_odd = lane1_bottom;
-
   // keep, rotate by j, or clear
   function automatic logic [31:0] masked(input logic [31:0] sample, input logic [1:0] sample_action);
     logic [15:0] negated_im;
@@ -146,7 +135,20 @@ module sws_mask (
     endcase
   endfunction
 
-  assign word_a = {masked(a_odd, output_action[3:2]), masked(a_even, output_action[1:0])};
-  assign word_b = {masked(b_odd, output_action[7:6]), masked(b_even, output_action[5:4])};
+  // lanes to word samples
+  // The inner select follows the mask of both candidates, so that it does not lead the
+  // negation on the way to the far working banks.
+  logic [31:0] a_odd_inner;
+  logic [31:0] a_odd_outer;
+  logic [31:0] b_even_inner;
+  logic [31:0] b_even_outer;
+
+  assign a_odd_inner = masked(lane0_bottom, output_action[3:2]);
+  assign a_odd_outer = masked(lane1_top, output_action[3:2]);
+  assign b_even_inner = masked(lane1_top, output_action[5:4]);
+  assign b_even_outer = masked(lane0_bottom, output_action[5:4]);
+
+  assign word_a = {output_inner ? a_odd_inner : a_odd_outer, masked(lane0_top, output_action[1:0])};
+  assign word_b = {masked(lane1_bottom, output_action[7:6]), output_inner ? b_even_inner : b_even_outer};
 
 endmodule

@@ -59,7 +59,7 @@ module sws_peak (
   logic signed [29:0] peak_value [2];
   logic [3:0]         peak_lag [2];
   logic [29:0]        peak_rise [2];
-  logic [29:0]        peak_fall [2];
+  logic [30:0]        peak_denominator [2];
   logic [28:0]        peak_energy_reference [2];
   logic [28:0]        peak_energy_compared [2];
   logic [4:0]         captured_pair;
@@ -81,7 +81,6 @@ module sws_peak (
   logic signed [29:0] current_value;
   logic [3:0]         current_lag;
   logic [29:0]        current_rise;
-  logic [29:0]        current_fall;
   logic [28:0]        current_energy_reference;
   logic [28:0]        current_energy_compared;
   logic [30:0]        fraction_denominator;
@@ -186,7 +185,7 @@ module sws_peak (
       peak_value[d] <= best[d];
       peak_lag[d] <= best_lag[d];
       peak_rise[d] <= rise[d];
-      peak_fall[d] <= fall[d];
+      peak_denominator[d] <= {1'b0, rise[d]} + {1'b0, fall[d]};
     end
     peak_energy_reference[0] <= energy_reference_left;
     peak_energy_reference[1] <= energy_reference_right;
@@ -197,13 +196,14 @@ module sws_peak (
   assign current_value = peak_value[direction];
   assign current_lag = peak_lag[direction];
   assign current_rise = peak_rise[direction];
-  assign current_fall = peak_fall[direction];
   assign current_energy_reference = peak_energy_reference[direction];
   assign current_energy_compared = peak_energy_compared[direction];
 
   // fraction = 32 (rise - fall) / (rise + fall), formed as 64 rise / (rise + fall) - 32,
   // which needs no magnitude, and rounded up when negative and inexact to truncate toward zero
-  assign fraction_denominator = {1'b0, current_rise} + {1'b0, current_fall};
+  // The sum is formed at capture, because the direction select and a 31-bit adder in one
+  // cycle missed the clock after placement.
+  assign fraction_denominator = peak_denominator[direction];
   assign fraction_inexact = (remainder != 59'd0) & ~quotient[5] & ~quotient[6];
 
   // restoring divide step, the first step without a shift

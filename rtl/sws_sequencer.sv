@@ -87,7 +87,7 @@ module sws_sequencer (
   logic        cfg_apply;
   logic        cfg_drain;
   logic [4:0]  cfg_insert;
-  logic [4:0]  cfg_low;
+  logic [3:0]  cfg_low;
   logic [2:0]  cfg_shift;
   logic        next_load;
   logic        next_slow;
@@ -338,7 +338,6 @@ module sws_sequencer (
       cfg_apply <= 1'b0;
       cfg_drain <= 1'b1;
       cfg_insert <= 5'b00001;
-      cfg_low <= 5'b00000;
       cfg_shift <= 3'd0;
     end else begin
       cfg_load <= next_load;
@@ -348,7 +347,6 @@ module sws_sequencer (
       cfg_apply <= next_apply;
       cfg_drain <= next_drain;
       cfg_insert <= next_insert;
-      cfg_low <= {1'b0, next_insert[4], |next_insert[4:3], |next_insert[4:2], |next_insert[4:1]};
       cfg_shift <= next_shift;
     end
   end
@@ -358,8 +356,11 @@ module sws_sequencer (
   assign pair_index = count[8:5];
   assign group_index = count[4:0];
   assign gray_index = group_index ^ (group_index >> 1);
-  assign cfg_high = ~(cfg_low | cfg_insert);
-  assign inserted = ({1'b0, pair_index} & cfg_low) | ({pair_index, 1'b0} & cfg_high);
+  // bits below the inserted bit, formed from cfg_insert, since a register of their own
+  // duplicated cfg_insert[4]
+  assign cfg_low = {cfg_insert[4], |cfg_insert[4:3], |cfg_insert[4:2], |cfg_insert[4:1]};
+  assign cfg_high = ~({1'b0, cfg_low} | cfg_insert);
+  assign inserted = {1'b0, pair_index & cfg_low} | ({pair_index, 1'b0} & cfg_high);
   assign partner = inserted | cfg_insert;
 
   always_comb begin
