@@ -67,13 +67,3 @@ set_max_delay 6.99 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 # hold is meaningless between asynchronous clocks, the bound above stays
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# resets
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
-# Each reset asserts asynchronously and releases through its own two-flop synchronizer (in scan, directly
-# at every register of its domain), so the pin is bounded to one period of its domain's functional clock.
-set_max_delay 6.99 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 50.0 -ignore_clock_latency -from [get_ports ring_rst_n]
-# release is asynchronous to the clock, so removal is not checked from the pins
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

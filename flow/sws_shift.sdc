@@ -9,3 +9,12 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source flow/sws_interfaces.sdc
+
+# resets
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
+# In shift each reset pin reaches every register of its domain through the synchronizer bypass,
+# so the pin is bounded to one shift period, as it stays released while the chains shift.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# release is asynchronous to the clock, so removal is not checked from the pins
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
