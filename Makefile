@@ -16,23 +16,27 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := flow/sws_func.sdc flow/sws_shift.sdc flow/sws_interfaces.sdc
+# the flow reads the functional constraints only
+SDC := flow/sws_func.sdc flow/sws_interfaces.sdc
 SYNTH_INPUTS := design.json $(RTL) flow/config.mk $(SDC)
 FLOORPLAN_INPUTS := flow/floorplan.py flow/floorplan.toml flow/post_floorplan.tcl flow/macro_place.tcl \
 	flow/make_tracks.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/io_constraints.tcl flow/pre_detail_place.tcl flow/post_place.tcl \
-	flow/place_image.tcl
-CTS_INPUTS := flow/post_cts.tcl flow/clock_report.tcl
+PLACE_INPUTS := flow/rebuffer_chains.tcl flow/scan_stitch.tcl flow/io_constraints.tcl flow/pre_detail_place.tcl \
+	flow/post_place.tcl flow/place_image.tcl
+CTS_INPUTS := flow/cts.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_report.tcl
 ROUTE_INPUTS := flow/fastroute.tcl
 FINISH_INPUTS := flow/route_image.tcl
+ECO_INPUTS := flow/eco.tcl
 
-.PHONY: all synth floorplan place cts route finish early check-floorplan check-floorplan-selftest bench ci \
+.PHONY: all synth floorplan place cts route finish eco early check-floorplan check-floorplan-selftest bench ci \
 	signoff signoff-checks clean FORCE
 
 all: place
 
 # Each stage reruns when the content of its own inputs changes, or when an earlier stage reran.
-# A stamp holds the checksums of a stage's inputs and is rewritten only when they differ.
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they differ. After
+# synthesis the flow's do- targets run one stage each, because the flow's own targets follow file
+# dates and would rebuild every stage after an edit of the RTL.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(INPUTS_$*) > $@.new
@@ -44,6 +48,7 @@ INPUTS_place = $(PLACE_INPUTS)
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_finish = $(FINISH_INPUTS)
+INPUTS_eco = $(ECO_INPUTS)
 
 # run-time copies of the SRAM views with A_DOUT's capacitance limit in the file's own unit
 SRAM_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(WORK)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(corner).lib)
@@ -71,7 +76,7 @@ $(WORK)/floorplan.done: $(WORK)/synth.done $(STAMPS)/floorplan.sha
 		--lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 		--out $(WORK)/floorplan | tee $(REPORTS)/floorplan_generator.txt
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 	touch $@
 
 # placement, through detailed placement
@@ -79,7 +84,7 @@ place: $(WORK)/place.done
 
 $(WORK)/place.done: $(WORK)/floorplan.done $(STAMPS)/place.sha
 	$(ORFS) clean_place
-	$(ORFS) place
+	$(ORFS) do-place
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
 		openroad -no_init -exit flow/place_image.tcl > $(WORK)/place_image.log 2>&1
 	cat $(REPORTS)/3_place_summary.txt
@@ -90,7 +95,7 @@ cts: $(WORK)/cts.done
 
 $(WORK)/cts.done: $(WORK)/place.done $(STAMPS)/cts.sha
 	$(ORFS) clean_cts
-	$(ORFS) cts
+	$(ORFS) do-cts
 	for corner in slow fast; do \
 		SWS_CORNER=$$corner RESULTS_DIR=$(RESULTS) WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) \
 			openroad -no_init -exit flow/clock_report.tcl > $(REPORTS)/4_clock_$$corner.txt 2>&1 || exit 1; \
@@ -103,7 +108,7 @@ route: $(WORK)/route.done
 
 $(WORK)/route.done: $(WORK)/cts.done $(STAMPS)/route.sha
 	$(ORFS) clean_route
-	$(ORFS) route
+	$(ORFS) do-route
 	touch $@
 
 # final report, GDS and the layout picture
@@ -111,26 +116,48 @@ finish: $(WORK)/finish.done
 
 $(WORK)/finish.done: $(WORK)/route.done $(STAMPS)/finish.sha
 	$(ORFS) clean_finish
-	$(ORFS) finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
 		openroad -no_init -exit flow/route_image.tcl > $(WORK)/route_image.log 2>&1
+	touch $@
+
+# ECO on the finished layout against sign-off's extracted parasitics: load, slew, clock-pin slew,
+# setup and hold, with incremental routing, as the flow variant eco
+ECO_RESULTS := $(WORK)/results/ihp-sg13g2/sws/eco
+ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/sws/eco
+ECO_SIGNOFF := build/signoff/eco-parasitics
+
+eco: $(WORK)/eco.done
+
+$(WORK)/eco.done: $(WORK)/finish.done $(STAMPS)/eco.sha
+	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) -D variant=base --only parasitics -j $(NUM_CORES) \
+		--out $(ECO_SIGNOFF)
+	$(ORFS) FLOW_VARIANT=eco clean_finish
+	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE_RESULTS=$(abspath $(RESULTS)) ECO_SIGNOFF=$(abspath $(ECO_SIGNOFF)) \
+		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+		openroad -no_init -exit flow/route_image.tcl > $(WORK)/eco_image.log 2>&1
 	touch $@
 
 # the project's own checks on the routed design, listed by flow/checks.mk
 -include flow/checks.mk
 SIGNOFF_CHECKS ?=
 
-signoff-checks: finish $(SIGNOFF_CHECKS)
+signoff-checks: eco $(SIGNOFF_CHECKS)
 
-# every stage from a clean tree, then every check of the sign-off command and the project's own
+# every stage from a clean tree, then every check of the sign-off command on the ECO's layout and
+# the project's own checks
 signoff: clean
-	$(MAKE) --no-print-directory finish
-	$(SIGNOFF) run signoff/sws.toml -j $(NUM_CORES) --out build/signoff/sws; status=$$?; \
+	$(MAKE) --no-print-directory eco
+	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) -j $(NUM_CORES) --out build/signoff/sws; status=$$?; \
 		$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
 
 # sign-off's constraint checks on the placed database
 early: place
-	$(SIGNOFF) run signoff/sws.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # floorplan and scan targets on the placed design
 check-floorplan: place
@@ -157,9 +184,9 @@ check-floorplan-selftest: place
 
 # bench, lock and design checks, then coverage and mutants on the passing bench
 bench:
-	$(SIGNOFF) run signoff/sws.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/bench
+	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/bench
 
 ci: bench place early check-floorplan check-floorplan-selftest
 
 clean:
-	rm -rf $(WORK) build/signoff/early build/signoff/bench build/signoff/sws build/selftest
+	rm -rf $(WORK) build/signoff/early build/signoff/bench build/signoff/sws build/signoff/eco-parasitics build/selftest

@@ -1,31 +1,36 @@
 # project checks beside sign-off, on the flow's latest databases
 CHECKS := build/checks
-CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/sws/base
+CHECK_RESULTS ?= $(RESULTS)
 PLACED_DB ?= $(CHECK_RESULTS)/3_place.odb
 CTS_DB ?= $(CHECK_RESULTS)/4_cts.odb
-# timing of the critical paths reads the furthest database there is
-PATHS_DB ?= $(lastword $(wildcard $(CHECK_RESULTS)/3_place.odb $(CHECK_RESULTS)/4_cts.odb \
-	$(CHECK_RESULTS)/5_route.odb $(CHECK_RESULTS)/6_final.odb))
+# scan shift and the critical paths read the furthest database there is, the ECO's last
+LATEST_DB := $(lastword $(wildcard $(CHECK_RESULTS)/3_place.odb $(CHECK_RESULTS)/4_cts.odb \
+	$(CHECK_RESULTS)/5_route.odb $(CHECK_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb))
+PATHS_DB ?= $(LATEST_DB)
+SCAN_DB ?= $(LATEST_DB)
 # extracted parasitics only go with the final database, estimates otherwise
-CHECK_SPEF ?= $(if $(filter %6_final.odb,$(PATHS_DB)),$(wildcard $(CHECK_RESULTS)/6_final.spef))
+CHECK_SPEF ?= $(if $(filter %6_final.odb,$(PATHS_DB)),$(wildcard $(dir $(PATHS_DB))6_final.spef))
 OPENROAD_CHECK = openroad -no_init -exit -threads 4
 
 .PHONY: check-scan check-scan-selftest check-four-state check-four-state-selftest check-clock-tree \
-	check-clock-tree-selftest check-critical-paths check-critical-paths-selftest checks
+	check-clock-tree-selftest check-critical-paths check-critical-paths-selftest checks selftests
 
-SIGNOFF_CHECKS = checks
+SIGNOFF_CHECKS = checks selftests
 
 checks: check-scan check-four-state check-clock-tree check-critical-paths
 
-# scan shift through every chain of the placed netlist
+selftests: check-scan-selftest check-four-state-selftest check-clock-tree-selftest check-critical-paths-selftest
+
+# scan shift through every chain
 check-scan:
-	python3 scripts/scan_shift.py --db $(PLACED_DB) --work $(CHECKS)/scan
+	@test -n "$(SCAN_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
+	python3 scripts/scan_shift.py --db $(SCAN_DB) --work $(CHECKS)/scan
 
 # a cut link and two flops changing places in chain 3 must each fail, and on chain 3
 check-scan-selftest:
 	@mkdir -p $(CHECKS)
 	@for mutation in cut swap; do \
-		if python3 scripts/scan_shift.py --db $(PLACED_DB) --work $(CHECKS)/scan_$$mutation --mutate $$mutation \
+		if python3 scripts/scan_shift.py --db $(SCAN_DB) --work $(CHECKS)/scan_$$mutation --mutate $$mutation \
 			> $(CHECKS)/scan_$$mutation.log 2>&1; then \
 			echo "scan_shift.py passed a netlist with $$mutation"; exit 1; \
 		fi; \

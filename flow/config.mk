@@ -48,12 +48,16 @@ export PRE_DETAIL_PLACE_TCL = flow/pre_detail_place.tcl
 export PRE_IO_PLACEMENT_TCL = flow/io_constraints.tcl
 export POST_DETAIL_PLACE_TCL = flow/post_place.tcl
 
-# clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/post_cts.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
+# repair margins
+# Repair leaves margins for the nets that routing makes longer than placement estimated: route-2
+# lost 0.07 ns of hold and up to 2 ns of setup, and missed slew and load limits, after repair.
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+
+# clock tree, in a file of its own so that a change to it reruns the flow from the tree
+include flow/cts.mk
 
 # global route
 # The layer adjustments are set just before global routing, so that placement keeps the

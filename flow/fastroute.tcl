@@ -7,5 +7,12 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal5 keeps more of its tracks, because the input-bank channel overflowed on it at 0.15.
+set_global_routing_layer_adjustment Metal5 0.10
 set_global_routing_layer_adjustment TopMetal1 0.15
+
+# repair after global routing
+# Timing repair here skips rebuffering, which strings chains of small buffers along some nets
+# (flow/rebuffer_chains.tcl). Removing such chains crashes the router's incremental update at
+# this stage, so none are made.
+set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizedown,sizeup,swap,clone,split

@@ -152,6 +152,11 @@ def main():
     core_area = (area + macro_area) / outline["utilization"]
     core_width = snap(math.sqrt(core_area * outline["aspect"]), SITE_WIDTH)
     core_height = snap(core_width / outline["aspect"], ROW_HEIGHT)
+    if "core_width_um" in outline:
+        print(f"floorplan: measured area gives a core of {core_width} x {core_height} um, "
+              f"the frozen outline is {outline['core_width_um']} x {outline['core_height_um']} um")
+        core_width = outline["core_width_um"]
+        core_height = outline["core_height_um"]
     margin_x = outline["margin_x_um"]
     margin_y = outline["margin_y_um"]
     die = (0.0, 0.0, round(core_width + 2 * margin_x, 3), round(core_height + 2 * margin_y, 3))

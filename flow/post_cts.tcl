@@ -12,6 +12,7 @@ repair_design_helper
 detailed_placement
 
 estimate_parasitics -placement
+source flow/rebuffer_chains.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

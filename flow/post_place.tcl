@@ -12,6 +12,7 @@ set summary [open $::env(REPORTS_DIR)/3_place_summary.txt w]
 puts $summary "unrepaired_setup_wns_ns [format %.3f [worst_slack -max -corner slow]]"
 puts $summary "unrepaired_setup_tns_ns [format %.3f [total_negative_slack -max -corner slow]]"
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/rebuffer_chains.tcl
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

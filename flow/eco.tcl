@@ -1,0 +1,223 @@
+set source_results $::env(ECO_SOURCE_RESULTS)
+set parasitics $::env(ECO_SIGNOFF)/parasitics
+set results $::env(RESULTS_DIR)
+
+# libraries, routed database and constraints
+define_corners slow fast
+foreach view $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $view
+}
+foreach view $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $view
+}
+read_db $source_results/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(SWS_SDC_FILE)
+# as after the clock tree, so that the shift paths keep their hold repair
+unset_case_analysis [get_ports scan_en]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# sign-off's extracted parasitics
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+
+# Sign-off holds clock pins to 150 ps at the typical corner, which this session does not load. On
+# the tree's wire-bound nets the slow corner's slew is 1.20 to 1.53 times the typical one (route-3,
+# every clock pin over 100 ps), so 180 ps at slow meets 150 at typical; 170 ps leaves room for the
+# rerouted net.
+set clock_slew_limit 0.170
+set clock_buffer sg13g2_buf_4
+set clock_fanout_buffer sg13g2_buf_16
+
+proc timing_summary {label clock_slew_limit} {
+  set slow_clock_pins 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+      incr slow_clock_pins
+    }
+  }
+  puts "eco $label: setup_wns_ns [format %.3f [worst_slack -max -corner slow]]\
+    setup_tns_ns [format %.3f [total_negative_slack -max -corner slow]]\
+    setup_endpoints [sta::endpoint_violation_count max]\
+    hold_wns_ns [format %.3f [worst_slack -min -corner fast]]\
+    hold_endpoints [sta::endpoint_violation_count min]\
+    slew_violations [sta::max_slew_violation_count]\
+    capacitance_violations [sta::max_capacitance_violation_count]\
+    clock_pins_over_slew $slow_clock_pins"
+}
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_pins {block} {
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
+timing_summary before $clock_slew_limit
+report_check_types -max_capacitance -max_slew -violators -corner slow
+
+# incremental global route around the edits
+remove_fillers
+set block [ord::get_db_block]
+set places_before [cell_places $block]
+set pins_before [net_pins $block]
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# load and slew, with margins for the nets that are rerouted without extracted parasitics
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+
+# clock pins over the limit get a buffer of their own beside the register, because their drivers
+# are already the kit's largest buffer and the slew comes from the wire
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffers 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set location [$register getLocation]
+  insert_buffer -load_pins $pin -buffer_cell $clock_buffer \
+    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+    -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
+  incr clock_buffers
+}
+
+# Clock nets over the library's fanout limit of eight, as the trunk's side nodes can be, hand their
+# nearest loads beyond the seventh to a buffer of their own.
+set fanout_limit 8
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} continue
+  lassign [[[lindex $loads 0] getInst] getLocation] first_x first_y
+  set ranked [lsort -integer -index 1 [lmap iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    list $iterm [expr {abs($x - $first_x) + abs($y - $first_y)}]
+  }]]
+  set moved [lmap entry [lrange $ranked 0 [expr {[llength $loads] - $fanout_limit}]] {lindex $entry 0}]
+  set x 0
+  set y 0
+  foreach iterm $moved {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  insert_buffer -load_pins [lmap iterm $moved {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+    -buffer_cell $clock_fanout_buffer \
+    -location [list [expr {$x / [llength $moved] / double($dbu)}] [expr {$y / [llength $moved] / double($dbu)}]] \
+    -buffer_name eco_fanout_buffer_$fanout_buffers -net_name eco_fanout_net_$fanout_buffers
+  incr fanout_buffers
+}
+
+# setup at slow, hold at fast
+repair_timing -setup -setup_margin 0.05 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+timing_summary "after repair, before routing" $clock_slew_limit
+report_check_types -max_capacitance -max_slew -violators -corner slow
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} continue
+  if {[lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins changed or moved
+set places_after [cell_places $block]
+set pins_after [net_pins $block]
+set added 0
+set resized 0
+set moved 0
+set touched [dict create]
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $places_before $name] 0] ne [lindex $place 0]} {
+    incr resized
+  } elseif {[dict get $places_before $name] ne $place} {
+    incr moved
+  } else {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco changes: cells_added $added cells_resized $resized cells_moved $moved\
+  clock_buffers $clock_buffers fanout_buffers $fanout_buffers nets_rerouted $rerouted"
+global_route -end_incremental
+
+# detailed route, on the layers that the flow's global-route settings gave
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+  -output_maze $results/maze.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_arguments
+
+# antenna repair, as after the flow's detailed route
+set antenna_rounds 1
+if {[repair_antennas]} {
+  detailed_route {*}$route_arguments
+}
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# the variant's filled database, for the flow's final report and GDS
+write_db $results/6_1_fill.odb
+file copy -force $source_results/6_final.sdc $results/6_1_fill.sdc
+file copy -force $source_results/6_final.sdc $results/6_final.sdc
