@@ -122,11 +122,11 @@ $(WORK)/finish.done: $(WORK)/route.done $(STAMPS)/finish.sha
 		openroad -no_init -exit flow/route_image.tcl > $(WORK)/route_image.log 2>&1
 	touch $@
 
-# ECO on the finished layout against sign-off's extracted parasitics: load, slew, clock-pin slew,
-# setup and hold, with incremental routing, as the flow variant eco
+# ECO on the finished layout against sign-off's extracted parasitics, as the flow variant eco: load,
+# slew, clock-pin slew, clock fanout, setup and hold, with incremental routing
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/sws/eco
 ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/sws/eco
-ECO_SIGNOFF := build/signoff/eco-parasitics
+ECO_SIGNOFF := build/signoff/parasitics-base
 
 eco: $(WORK)/eco.done
 
@@ -189,4 +189,4 @@ bench:
 ci: bench place early check-floorplan check-floorplan-selftest
 
 clean:
-	rm -rf $(WORK) build/signoff/early build/signoff/bench build/signoff/sws build/signoff/eco-parasitics build/selftest
+	rm -rf $(WORK) build/signoff/early build/signoff/bench build/signoff/sws $(ECO_SIGNOFF) build/selftest

@@ -75,6 +75,7 @@ report_check_types -max_capacitance -max_slew -violators -corner slow
 # incremental global route around the edits
 remove_fillers
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set places_before [cell_places $block]
 set pins_before [net_pins $block]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -83,9 +84,48 @@ global_route -start_incremental
 # load and slew, with margins for the nets that are rerouted without extracted parasitics
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 
+# repair_design cannot rebuffer a net on extracted parasitics (RSZ-0075), so a two-pin net that
+# still misses the slew limit gets a buffer halfway along, and an SRAM output pin within a tenth
+# of its load limit a buffer at the pin, since sign-off reads a little more load than this session
+set wire_buffer sg13g2_buf_4
+set wire_buffers 0
+# the SDC's limit on SRAM outputs, and the library's on every other pin
+set sram_load_limit 0.064
+set library [open [lindex $::env(SLOW_LIB_FILES) 0]]
+regexp {default_max_transition\s*:\s*([0-9.]+)} [read $library] line slew_limit
+close $library
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  if {[[$driver getInst] isBlock]} {
+    tee -variable report -quiet [list report_net -digits 5 [$net getName]]
+    if {![regexp {Total capacitance: ([0-9.]+)-?([0-9.]*)} $report line low high]} continue
+    if {max($low, $high eq "" ? 0 : $high) < 0.9 * $sram_load_limit} continue
+    lassign [$driver getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  } else {
+    if {[get_property [get_pins [$driver getName]] slew_max] <= $slew_limit} continue
+    lassign [$driver getAvgXY] found x1 y1
+    lassign [$load getAvgXY] found x2 y2
+    set location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
+  }
+  insert_buffer -load_pins [list [$load getName]] -buffer_cell $wire_buffer -location $location \
+    -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_net_$wire_buffers
+  incr wire_buffers
+}
+
 # clock pins over the limit get a buffer of their own beside the register, because their drivers
 # are already the kit's largest buffer and the slew comes from the wire
-set dbu [$block getDbUnitsPerMicron]
 set clock_buffers 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $clock_slew_limit} continue
@@ -192,7 +232,8 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 puts "eco changes: cells_added $added cells_resized $resized cells_moved $moved\
-  clock_buffers $clock_buffers fanout_buffers $fanout_buffers nets_rerouted $rerouted"
+  clock_buffers $clock_buffers fanout_buffers $fanout_buffers wire_buffers $wire_buffers\
+  nets_rerouted $rerouted"
 global_route -end_incremental
 
 # detailed route, on the layers that the flow's global-route settings gave
