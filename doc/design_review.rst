@@ -106,9 +106,10 @@ Review of the plan
        repair allowance.
      - sign-off setup and hold at the slow and fast corners, SRAM pins
        included, and insertion and skew over every ``clk`` sink
-     - not yet run, because no clock tree has been built in a recorded run.
-       Placed hold before repair is -0.289 ns at fast with ideal clocks
-       (place-7).
+     - no planned lead. Skew over every ``clk`` sink 0.325 ns at slow and
+       0.312 ns at fast with the A_CLK pins in range (route-10). SRAM input
+       hold is met at both corners, worst 0.036 ns at fast (W0 ``A_DIN[58]``,
+       eco-1, ``runs/route-10.rst``).
    * - R9
      - A complex 16x16 multiply has 1,024 partial-product bits against 288 in a
        2,600-cell correlator lane, so a butterfly lane is nearer 6,000 cells
@@ -131,9 +132,9 @@ Review of the plan
        hold cells and the ring. Only halos and the W0/W1 gap stay free.
      - scripts/check_floorplan.py in CI, sign-off's electrical check on the I0
        and I1 A_DOUT pins
-     - floorplan check passes in ``make ci``, with 1,066 of 1,066 region
-       members in the channel (place-7). Sign-off capacitance on A_DOUT not
-       yet run.
+     - floorplan check passes in ``make ci``. Sign-off's load on the I0 and
+       I1 A_DOUT pins is 64.89 fF at worst, one pin 0.89 fF over the limit
+       (I0 ``A_DOUT[20]``, eco-1), and is listed open in ``signoff/pending``.
    * - R11
      - Two strips and the W0/W1 gap need 1,749 um. A 3:2 core at 53% is
        narrower than that when the cell area is below about 522,000 um2, 25%
@@ -143,9 +144,9 @@ Review of the plan
        (for example input-bank data over W0 and W1 on Metal5 and TopMetal1).
      - scripts/check_floorplan.py at the measured area, global-route overflow
        at the gap
-     - outline re-derived from the measured 702,459 um2: core 1,889.28 x
-       1,258.74 um, W0/W1 gap 320.0 um, so the fallback is not needed.
-       Floorplan check passes (place-7). Global routing not yet run.
+     - outline fixed at RTL freeze from the measured 709,107 um2: core
+       1,894.08 x 1,262.52 um, W0/W1 gap 324.8 um, so the fallback is not
+       needed. Global routing has no overflow at the gap (route-10).
 
 Second reading of the plan
 ==========================

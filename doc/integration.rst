@@ -9,9 +9,10 @@ across the die to its east. It runs on ``clk`` at 143 MHz and on ``ring_clk``
 at 20 MHz, asynchronous to each other. What is seen at the ports is specified in
 the interface specification, and the design in the specification.
 
-The block is placed, not routed. Every figure below comes from run place-7
-(``make ci`` from a clean tree) unless a table names another source. Pin
-positions and chain orders are those of that placement and will change until
+The block is routed and streamed, and not signed off (README, section Open
+items). Figures come from run place-7 (``make ci`` from a clean tree) where a
+table names no other source, and from the routed layout after its ECO (eco-2,
+``runs/``) where it does. Pin positions and chain orders may still change until
 the hand-off views are built.
 
 Outline and layers
@@ -107,8 +108,8 @@ The chip's TopMetal2 straps must run east to west across the block and land on
 the TopMetal1 straps with TopVia2 where they cross. Every TopMetal1 strap of
 each net must be crossed by at least one chip strap of that net. The block's
 static drop limit is 3% per rail, its share of the chip's budget, and the chip
-grid's own drop adds to it. The block's drop has not yet been measured, so the
-TopMetal2 pitch that the limit needs is not yet known (section Open items).
+grid's own drop adds to it. The block's drop has not been measured at those feed points, so the
+TopMetal2 pitch that the limit needs is not known (section Open items).
 
 Clocks
 ======
@@ -136,8 +137,9 @@ Clocks
 
 Both clocks are driven by ``sg13g2_buf_4`` in the constraints. The block
 builds its own clock trees, so the chip sees one clock pin for each clock.
-Insertion delay and skew have not yet been measured, because no clock tree has
-been built in a recorded run. The port budgets of every interface are given in
+With the designed trunk, insertion delay over every ``clk`` sink is 2.388 to
+2.714 ns at the slow corner (14 ps over the limit) and 1.172 to 1.484 ns at the
+fast corner, with a skew of 0.325 ns and 0.312 ns (route-10). The port budgets of every interface are given in
 the interface specification, section Ports, and hold in both modes.
 
 Resets
@@ -231,30 +233,29 @@ Timing as placed
    * - figure
      - value
      - source
-   * - setup WNS, slow corner, ideal clocks
-     - -0.054 ns
-     - place-7
-   * - setup TNS, slow corner, ideal clocks
-     - -0.309 ns
-     - place-7
-   * - hold WNS, fast corner, before hold repair
-     - -0.289 ns
-     - place-7
-   * - hold-enable path, setup slack
-     - 0.249 ns
-     - place-7
-   * - twiddle path, setup slack
-     - 2.415 ns
-     - place-7
-   * - reference-sample path, setup slack
-     - not yet measured
-     -
-   * - clock tree, routing, extracted timing, static IR drop
-     - not yet run
-     -
+   * - setup WNS, slow corner, extracted, func
+     - -0.234 ns (13 endpoints, open)
+     - signoff-6 (eco-2)
+   * - hold WNS, slow and fast corners, both modes
+     - 0.088 ns and 0.027 ns
+     - signoff-6 (eco-2)
+   * - hold-enable path, setup and hold slack
+     - 0.746 ns and 0.630 ns
+     - eco-2, make check-critical-paths
+   * - twiddle path, setup and hold slack
+     - 3.152 ns and 0.289 ns
+     - eco-2, make check-critical-paths
+   * - reference-sample path, setup and hold slack
+     - 4.768 ns and 0.229 ns
+     - eco-2, make check-critical-paths
+   * - power of the workload run
+     - 66.08 mW
+     - signoff-6
+   * - static IR drop, fed over every TopMetal1 strap
+     - 0.099% (VDD), 0.092% (VSS)
+     - signoff-6
 
-The three named paths close as single-cycle paths with no exception. Placed
-figures use placement parasitics only and are estimates.
+The three named paths close as single-cycle paths with no exception.
 
 Views
 =====
@@ -267,8 +268,8 @@ Views
      - source
      - status
    * - GDS
-     - ``make finish``
-     - not yet built
+     - ``make eco``, ``6_final.gds`` of the flow variant ``eco``
+     - built, not signed off
    * - LEF abstract
      - no Makefile target yet
      - not yet built
@@ -277,17 +278,17 @@ Views
      - not yet built
    * - scan-inserted netlist
      - routed database
-     - not yet built. The placed database of place-7 holds the stitched
-       chains.
+     - built, ``6_final.v`` of the variant ``eco``
    * - SPEF
      - routed database
-     - not yet built
+     - built by the flow's extraction, ``6_final.spef`` of the variant ``eco``;
+       sign-off extracts its own
    * - SDC, ``func`` and ``shift``
      - ``flow/sws_func.sdc`` and ``flow/sws_shift.sdc``, both reading
        ``flow/sws_interfaces.sdc``
      - written, pass the early constraint checks of ``make early``
 
-None of the routed views exists yet. The SDC files read one procedure from the
+LEF and Liberty views have no Makefile target yet. The SDC files read one procedure from the
 sign-off installation (``at_mean_arrival``), so the SDC of the hand-off must be
 written out without it.
 
@@ -300,26 +301,24 @@ Open items
 
    * - item
      - state
-   * - clock tree, routing, GDS, extraction
-     - not yet run. Setup is -0.054 ns and hold -0.289 ns as placed.
-   * - reference-sample path
-     - slack not yet measured
-   * - clock insertion delay and skew
-     - not yet measured
+   * - setup after the ECO
+     - -0.234 ns on 13 endpoints (eco-2), butterfly outputs to W0 write
+       registers
+   * - clock insertion delay
+     - 2.714 ns at slow, 14 ps over the limit; skew 0.325 ns
    * - static IR drop and the chip's TopMetal2 pitch
-     - not yet measured. The plan's Metal5 stripes over the logic are not
-       built (PDN-0179), so the rails reach TopMetal1 only through the via
-       stacks under the straps.
-   * - sign-off capacitance on the I0 and I1 A_DOUT pins
-     - not yet run. Hold cells added after placement are not kept in the
-       input-bank channel.
+     - 0.099% fed over every strap; not measured at the chip's feed points,
+       so the TopMetal2 pitch that the limit needs is not known. The plan's
+       Metal5 stripes over the logic are not built (PDN-0179), so the rails
+       reach TopMetal1 only through the via stacks under the straps.
    * - pin order and chain order
      - set by the placer, fixed only by the hand-off LEF and netlist
    * - size
-     - 52,578 placed cells against the architecture plan's 33,000
+     - 58,105 placed cells (eco-2) against the architecture plan's 33,000
        (specification, section Size)
    * - hand-off views
-     - no Makefile target yet for LEF, Liberty, netlist, SPEF and SDC
+     - no Makefile target yet for LEF and Liberty; GDS, netlist and SPEF are
+       the results of the flow variant ``eco``
    * - sign-off
-     - only lock, design, bench, coverage, mutants and the early constraint
-       checks have run. The block is not signed off.
+     - every check has run (signoff-6); all pass but setup. The block is not
+       signed off.

@@ -137,8 +137,170 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      - 0 so far, DRC unfinished
      - 837,670
      - signoff-1.rst
+   * - route-3
+     - 6_final, GDS; input-bank write register, repair margins
+     - -0.70
+     - -1.11
+     -
+     - 0
+     - 0
+     -
+     - route-3.rst
+   * - signoff-2
+     - sign-off of route-3
+     - -0.850
+     - -1.859
+     - 0.042 (fast)
+     -
+     - 0 (main deck)
+     - 880,603
+     - route-3.rst
+   * - route-4
+     - global route, GRT-0116 (3 overflows on Metal5); peak denominator at capture
+     - -0.70 (tree)
+     -
+     -
+     - 3
+     -
+     -
+     - rebuffer-chains.rst
+   * - cts-4
+     - 4_cts, designed trunk on the placement of cts-2
+     - -0.14
+     -
+     - 0.15
+     -
+     - not routed
+     -
+     - clock-tree.rst
+   * - route-5
+     - 4_cts, stopped: a chain of 37 buffers
+     - -0.627
+     -
+     -
+     -
+     - not routed
+     -
+     - rebuffer-chains.rst
+   * - route-6
+     - 4_cts, stopped for the next RTL change
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - rebuffer-chains.rst
+   * - route-7
+     - global route, crash in remove_buffers (signal 11)
+     - -0.42 (tree)
+     -
+     - 0.15
+     -
+     - not routed
+     -
+     - rebuffer-chains.rst
+   * - route-8
+     - global route, stopped for the mask change; stock tree
+     - -0.269
+     - -5.5
+     -
+     - 0
+     - not routed
+     -
+     - rebuffer-chains.rst
+   * - route-9
+     - tree, stopped for the mask change
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - rebuffer-chains.rst
+   * - route-10
+     - 6_final, GDS; frozen RTL, trunk
+     - -0.40
+     - -0.65
+     -
+     - 0
+     - 0
+     -
+     - route-10.rst
+   * - signoff-3
+     - sign-off of route-10
+     - -0.909
+     - -8.94
+     - 0.029 (fast)
+     -
+     - 0 (main deck)
+     - 870,669
+     - route-10.rst
+   * - route-11
+     - 6_final, GDS; frozen RTL, stock tree
+     - -0.51
+     - -1.51
+     -
+     - 0
+     - 0
+     -
+     - route-10.rst
+   * - signoff-4
+     - sign-off of route-11
+     - -1.002
+     - -11.32
+     - 0.034 (fast)
+     -
+     - 0 (main deck)
+     - 866,485
+     - route-10.rst
+   * - route-12
+     - detailed route, stopped; trunk, rebuffering at global route
+     - +0.101 (global route)
+     -
+     - 0.150
+     - 0
+     -
+     -
+     - route-10.rst
+   * - eco-1
+     - ECO on route-10, one round, GDS
+     - +0.08
+     - 0.00
+     -
+     -
+     - 0
+     -
+     - route-10.rst
+   * - signoff-5
+     - sign-off of eco-1
+     - -0.229
+     - -0.960
+     - 0.036 (fast)
+     -
+     - 0 (main deck)
+     - 871,003
+     - route-10.rst
+   * - eco-2
+     - ECO on route-10 with the final script, GDS
+     - 0.00
+     - 0.00
+     -
+     -
+     - 0
+     -
+     - route-10.rst
+   * - signoff-6
+     - sign-off of eco-2, recorded in signoff.csv
+     - -0.234
+     - -1.327
+     - 0.027 (fast)
+     -
+     - 0 (main deck)
+     - 871,119
+     - route-10.rst
 
 .. image:: route.png
 
-``route.png`` is the routed layout of route-1, written by ``flow/route_image.tcl`` and reduced to
-64 colours. ``place.png`` is the placement of place-7.
+``route.png`` is the routed layout after the ECO, written by ``flow/route_image.tcl`` and reduced
+to 64 colours. ``place.png`` is the placement of place-7.
