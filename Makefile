@@ -17,16 +17,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # the flow reads the functional constraints only
-SDC := flow/sws_func.sdc flow/sws_interfaces.sdc
+SDC := flow/sws_flow.sdc flow/sws_func.sdc flow/sws_interfaces.sdc
 SYNTH_INPUTS := design.json $(RTL) flow/config.mk $(SDC)
-FLOORPLAN_INPUTS := flow/floorplan.py flow/floorplan.toml flow/post_floorplan.tcl flow/macro_place.tcl \
+FLOORPLAN_INPUTS := flow/set_rc.tcl flow/floorplan.py flow/floorplan.toml flow/post_floorplan.tcl flow/macro_place.tcl \
 	flow/make_tracks.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
 PLACE_INPUTS := flow/rebuffer_chains.tcl flow/scan_stitch.tcl flow/io_constraints.tcl flow/pre_detail_place.tcl \
 	flow/post_place.tcl flow/place_image.tcl
 CTS_INPUTS := flow/cts.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_report.tcl
 ROUTE_INPUTS := flow/fastroute.tcl
-FINISH_INPUTS := flow/route_image.tcl
-ECO_INPUTS := flow/eco.tcl
+FINISH_INPUTS := flow/final_corners.tcl flow/route_image.tcl
+ECO_INPUTS := flow/eco.tcl flow/final_corners.tcl
 
 .PHONY: all synth floorplan place cts route finish eco early check-floorplan check-floorplan-selftest bench ci \
 	signoff signoff-checks clean FORCE
@@ -122,20 +122,34 @@ $(WORK)/finish.done: $(WORK)/route.done $(STAMPS)/finish.sha
 		openroad -no_init -exit flow/route_image.tcl > $(WORK)/route_image.log 2>&1
 	touch $@
 
-# ECO on the finished layout against sign-off's extracted parasitics, as the flow variant eco: load,
-# slew, clock-pin slew, clock fanout, setup and hold, with incremental routing
+# ECO rounds on the finished layout, each against sign-off's extraction of the layout before it:
+# load, slew, clock-pin slew, clock fanout, setup and hold, with incremental routing. A round that
+# finds nothing to mend ends the loop, and the layout it read becomes the flow variant eco.
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/sws/eco
 ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/sws/eco
-ECO_SIGNOFF := build/signoff/parasitics-base
+ECO_ROUNDS ?= 3
 
 eco: $(WORK)/eco.done
 
 $(WORK)/eco.done: $(WORK)/finish.done $(STAMPS)/eco.sha
-	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) -D variant=base --only parasitics -j $(NUM_CORES) \
-		--out $(ECO_SIGNOFF)
-	$(ORFS) FLOW_VARIANT=eco clean_finish
-	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE_RESULTS=$(abspath $(RESULTS)) ECO_SIGNOFF=$(abspath $(ECO_SIGNOFF)) \
-		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	@source=base; for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		echo "eco round $$round on $$source"; \
+		$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) -D variant=$$source --only parasitics -j $(NUM_CORES) \
+			--out build/signoff/parasitics-$$source > $(WORK)/parasitics-$$source.log || exit 1; \
+		$(ORFS) FLOW_VARIANT=eco$$round clean_finish || exit 1; \
+		$(ORFS) FLOW_VARIANT=eco$$round ECO_SOURCE_RESULTS=$(abspath $(WORK))/results/ihp-sg13g2/sws/$$source \
+			ECO_SIGNOFF=$(abspath build/signoff/parasitics-$$source) RUN_SCRIPT=flow/eco.tcl \
+			RUN_LOG_NAME_STEM=6_eco run || exit 1; \
+		grep -h '^eco ' $(WORK)/logs/ihp-sg13g2/sws/eco$$round/6_eco.log; \
+		test -f $(WORK)/results/ihp-sg13g2/sws/eco$$round/converged && break; \
+		$(ORFS) FLOW_VARIANT=eco$$round do-6_report || exit 1; \
+		cat $(WORK)/reports/ihp-sg13g2/sws/eco$$round/6_final_corners.txt; \
+		source=eco$$round; \
+	done; \
+	echo "eco final layout: $$source"; \
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
+	cp $(WORK)/results/ihp-sg13g2/sws/$$source/6_1_fill.odb $(WORK)/results/ihp-sg13g2/sws/$$source/6_1_fill.sdc $(ECO_RESULTS)/ && \
+	echo $$source > $(ECO_RESULTS)/source
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
@@ -189,4 +203,4 @@ bench:
 ci: bench place early check-floorplan check-floorplan-selftest
 
 clean:
-	rm -rf $(WORK) build/signoff/early build/signoff/bench build/signoff/sws $(ECO_SIGNOFF) build/selftest
+	rm -rf $(WORK) build/signoff/early build/signoff/bench build/signoff/sws build/signoff/parasitics-* build/selftest

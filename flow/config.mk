@@ -4,8 +4,9 @@ export PLATFORM = ihp-sg13g2
 
 # paths count from the project's root, where make runs
 export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export SDC_FILE = flow/sws_func.sdc
-export SWS_SDC_FILE = flow/sws_func.sdc
+# the functional mode with the flow's own repair target
+export SDC_FILE = flow/sws_flow.sdc
+export SWS_SDC_FILE = flow/sws_flow.sdc
 
 # kit views
 export SWS_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -38,6 +39,8 @@ export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export TAPCELL_TCL = flow/tapcell.tcl
 export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/post_pdn.tcl
+# estimates per corner, as sign-off extracts
+export LAYER_PARASITICS_FILE = flow/set_rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -75,3 +78,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # finish
 # plain fill only, because decap cells break M1.b next to some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_FINAL_REPORT_TCL = flow/final_corners.tcl

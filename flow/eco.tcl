@@ -1,6 +1,7 @@
 set source_results $::env(ECO_SOURCE_RESULTS)
 set parasitics $::env(ECO_SIGNOFF)/parasitics
 set results $::env(RESULTS_DIR)
+file delete $results/converged
 
 # libraries, routed database and constraints
 define_corners slow fast
@@ -28,6 +29,9 @@ read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 # every clock pin over 100 ps), so 180 ps at slow meets 150 at typical; 170 ps leaves room for the
 # rerouted net.
 set clock_slew_limit 0.170
+set library [open [lindex $::env(SLOW_LIB_FILES) 0]]
+regexp {default_max_transition\s*:\s*([0-9.]+)} [read $library] line kit_slew_limit
+close $library
 set clock_buffer sg13g2_buf_4
 set clock_fanout_buffer sg13g2_buf_16
 
@@ -72,6 +76,22 @@ proc net_pins {block} {
 timing_summary before $clock_slew_limit
 report_check_types -max_capacitance -max_slew -violators -corner slow
 
+# A round that finds nothing to mend ends here, and the layout it read is the final one. Slew
+# counts against the kit's limit, as sign-off judges it.
+set_max_transition $kit_slew_limit [current_design]
+set kit_slew_violations [sta::max_slew_violation_count]
+set_max_transition $::flow_max_transition [current_design]
+set slow_clock_pins [llength [lsearch -all -inline -not [lmap pin [all_registers -clock_pins] {
+  expr {[get_property $pin slew_max] > $clock_slew_limit}
+}] 0]]
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $kit_slew_violations == 0
+    && [sta::max_capacitance_violation_count] == 0 && $slow_clock_pins == 0} {
+  puts "eco converged: nothing to mend"
+  set marker [open $results/converged w]
+  close $marker
+  exit
+}
+
 # incremental global route around the edits
 remove_fillers
 set block [ord::get_db_block]
@@ -79,6 +99,10 @@ set dbu [$block getDbUnitsPerMicron]
 set places_before [cell_places $block]
 set pins_before [net_pins $block]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+# In a fresh session the incremental router takes each net's route from the database's guides,
+# and rebuffering stopped with RSZ-0074 on a net whose guides reached one of its three pin cells.
+# A full global route first gives every net a whole tree, in 15 s.
+global_route
 global_route -start_incremental
 
 # load and slew, with margins for the nets that are rerouted without extracted parasitics
@@ -89,11 +113,9 @@ repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 # of its load limit a buffer at the pin, since sign-off reads a little more load than this session
 set wire_buffer sg13g2_buf_4
 set wire_buffers 0
-# the SDC's limit on SRAM outputs, and the library's on every other pin
+# the SDC's limit on SRAM outputs, and the flow's on every other pin
 set sram_load_limit 0.064
-set library [open [lindex $::env(SLOW_LIB_FILES) 0]]
-regexp {default_max_transition\s*:\s*([0-9.]+)} [read $library] line slew_limit
-close $library
+set slew_limit $::flow_max_transition
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set driver ""
@@ -171,8 +193,9 @@ foreach net [$block getNets] {
 }
 
 # setup at slow, hold at fast
-repair_timing -setup -setup_margin 0.05 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+# Margins cover the rerouted nets, which this session sees only as global routes.
+repair_timing -setup -setup_margin 0.1 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.08 -match_cell_footprint -verbose
 timing_summary "after repair, before routing" $clock_slew_limit
 report_check_types -max_capacitance -max_slew -violators -corner slow
 

@@ -98,3 +98,9 @@ load_ff = 10
 figure = "row_cycle_margin"
 value = "14300 + 28800 / bench_lanes - bench_row_cycles"
 min = 0
+
+# outline, fixed at RTL freeze: a 3:2 core at 53% starting utilization with the macros counted
+[[goal]]
+figure = "die_area_um2"
+min = 2460180
+max = 2460183

@@ -71,7 +71,8 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in scan each reset pin drives its domain directly through the synchronizer bypass, and the tester holds it released while the chains shift"
 
-# outline, fixed at RTL freeze: a 3:2 core at 53% starting utilization with the macros counted
+# outline, fixed at RTL freeze: a 3:2 core at 53% starting utilization with the macros counted; the
+# specification's limits hold the die area
 [[goal]]
 figure = "die_width_um"
 min = 1914.24
@@ -81,8 +82,3 @@ max = 1914.24
 figure = "die_height_um"
 min = 1285.2
 max = 1285.2
-
-[[goal]]
-figure = "die_area_um2"
-min = 2460181.2
-max = 2460181.3
