@@ -326,6 +326,10 @@ module sws_tb;
   int rows_checked = 0;
   int last_match = 0;
   longint output_beats = 0;
+  longint words_checked = 0;
+  longint input_gap_cycles = 0;
+  longint input_wait_cycles = 0;
+  longint output_stall_cycles = 0;
   longint row_end_cycle [$];
   bit output_waiting = 1'b0;
   logic [63:0] waiting_data = '0;
@@ -367,6 +371,7 @@ module sws_tb;
     int shown;
     string problem;
     first_differences = count_differences(row.first, count);
+    words_checked += count;
     second_differences = row.second < 0 ? -1 : count_differences(row.second, count);
     last_match = 0;
     if (first_differences == 0) begin
@@ -463,6 +468,16 @@ module sws_tb;
           report("s_axis_tready high while rst_n is low");
         if (m_axis_tvalid !== 1'b0)
           report("m_axis_tvalid high while rst_n is low");
+      end
+
+      // stalls as the next rising edge sees them
+      if (rst_n) begin
+        if (!s_axis_tvalid && input_queue.size() > 0)
+          input_gap_cycles++;
+        if (s_axis_tvalid && !s_axis_tready)
+          input_wait_cycles++;
+        if (m_axis_tvalid && !m_axis_tready)
+          output_stall_cycles++;
       end
 
       if (s_axis_tready && !ready_before)
@@ -829,6 +844,68 @@ module sws_tb;
     ready_percent = 100;
     held_row_start(first, second);
     settle(2000);
+    sustained_rows(first, second);
+    settle(2000);
+  endtask
+
+  // Both frames are queued at once, so the second frame waits at the source
+  // for the input buffer and the rows follow back to back. Only the random
+  // gaps and the random backpressure on the output pace them.
+  task automatic sustained_rows(int first, int second);
+    int start;
+    longint begin_cycle;
+    longint words_before;
+    longint gaps_before;
+    longint waits_before;
+    longint stalls_before;
+    longint first_row;
+    longint second_row;
+    longint words;
+    longint gaps;
+    longint waits;
+    longint stalls;
+    set_watchdog(5);
+    if (case_settings[first] !== case_settings[second])
+      report("the sustained rows need two cases with the same settings");
+    activity = "sustained rows under backpressure";
+    start = rows_checked;
+    words_before = words_checked;
+    gaps_before = input_gap_cycles;
+    waits_before = input_wait_cycles;
+    stalls_before = output_stall_cycles;
+    gap_percent = 30;
+    long_gap_chance = 20;
+    ready_percent = 40;
+    stall_chance = 4;
+    begin_cycle = cycle;
+    send_row(single_row(first));
+    send_row(single_row(second));
+    wait_rows(start + 2);
+    stall_chance = 0;
+    ready_percent = 100;
+
+    first_row = row_end_cycle[start] - begin_cycle;
+    second_row = row_end_cycle[start + 1] - row_end_cycle[start];
+    words = words_checked - words_before;
+    gaps = input_gap_cycles - gaps_before;
+    waits = input_wait_cycles - waits_before;
+    stalls = output_stall_cycles - stalls_before;
+    $display("FIGURE sustained_first_row_cycles %0d", first_row);
+    $display("FIGURE sustained_row_cycles %0d", second_row);
+    $display("FIGURE sustained_words %0d", words);
+    $display("FIGURE sustained_input_gaps %0d", gaps);
+    $display("FIGURE sustained_input_waits %0d", waits);
+    $display("FIGURE sustained_output_stalls %0d", stalls);
+    $display("sustained rows: %0d and %0d cycles, %0d result words checked, input idle %0d cycles with a beat waiting and held %0d cycles by s_axis_tready, output held %0d cycles by m_axis_tready",
+             first_row, second_row, words, gaps, waits, stalls);
+    if (words != 2 * PAIRS)
+      report($sformatf("sustained rows: %0d result words checked, expected %0d", words, 2 * PAIRS));
+    if (gaps == 0)
+      report("sustained rows: the input had no gap");
+    if (waits == 0)
+      report("sustained rows: the second frame never waited for the input buffer");
+    if (stalls == 0)
+      report("sustained rows: the output was never stalled");
   endtask
 
   // The output keeps the last two results of a row, so the engine is held
@@ -1259,6 +1336,8 @@ module sws_tb;
       default: report($sformatf("unknown test %s", test));
     endcase
     $display("%0d rows checked in %0d cycles", rows_checked, cycle);
+    $display("%0d result words checked, input idle %0d cycles with a beat waiting and held %0d cycles by s_axis_tready, output held %0d cycles by m_axis_tready",
+             words_checked, input_gap_cycles, input_wait_cycles, output_stall_cycles);
     stop_run();
   end
 
