@@ -28,7 +28,7 @@ ROUTE_INPUTS := flow/fastroute.tcl
 FINISH_INPUTS := flow/route_image.tcl
 ECO_INPUTS := flow/eco.tcl
 
-.PHONY: all synth floorplan place cts route finish eco early check-floorplan check-floorplan-selftest bench ci \
+.PHONY: all synth floorplan place cts route finish eco early check-floorplan check-floorplan-selftest bench bench-selftest ci \
 	signoff signoff-checks clean FORCE
 
 all: place
@@ -186,7 +186,27 @@ check-floorplan-selftest: place
 bench:
 	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/bench
 
-ci: bench place early check-floorplan check-floorplan-selftest
+# The backpressure run must fail on one wrong bit of an expected result word, in each row that
+# uses the case, the sustained rows at its end included. It runs the binary of the last bench
+# check on a copy of the cases.
+BENCH_BINARY := build/signoff/bench/bench/obj/bench
+
+bench-selftest:
+	@test -x $(BENCH_BINARY) || { echo "no bench binary in build/signoff/bench: run make bench first"; exit 1; }
+	rm -rf build/selftest/bench
+	mkdir -p build/selftest/bench/tests
+	cp -r tests/cases build/selftest/bench/tests/cases
+	python3 - build/selftest/bench/tests/cases/backpressure1.out.hex <<< \
+		'import sys; lines = open(sys.argv[1]).read().split(); lines[17] = "%016x" % (int(lines[17], 16) ^ (1 << 13)); open(sys.argv[1], "w").write("\n".join(lines) + "\n")'
+	@cd build/selftest/bench && $(CURDIR)/$(BENCH_BINARY) +test=backpressure +seed=2 +period_ns=6.99 > run.log 2>&1; \
+		grep 'beats differ\|beat 17\|BENCH' run.log; \
+		if ! grep -q '^BENCH FAIL' run.log || grep -q '^BENCH PASS' run.log; then \
+			echo "the backpressure run passed a wrong expected word"; exit 1; fi; \
+		if [ $$(grep -c '1 of 30 beats differ' run.log) -ne 3 ] || ! grep -q '^\[.*\] ERROR row 5 backpressure1: 1 of 30 beats differ' run.log; then \
+			echo "the backpressure run failed, but not on exactly the three rows of backpressure1"; exit 1; fi; \
+		echo "the backpressure run failed as it should on bit 13 of word 17 of backpressure1"
+
+ci: bench bench-selftest place early check-floorplan check-floorplan-selftest
 
 clean:
 	rm -rf $(WORK) build/signoff/early build/signoff/bench build/signoff/sws $(ECO_SIGNOFF) build/selftest
