@@ -1091,7 +1091,9 @@ reference model's cases in tests/cases. All 12 of its runs pass in
 met) and mutants (27 of 30 killed over all modules, 18 of 20 in control
 logic, in signoff-5). The assertions in ``sws_sram``, ``sws_peak``, ``sws_compound``,
 ``sws_corr_feed``, ``sws_in_stream`` and ``sws_bank_port`` are active in every
-run.
+run. The backpressure run ends with two rows sent back to back under random
+backpressure on both streams. Its figures and the workload's are given in the
+Bench results document.
 
 Each surviving mutant is unreachable or equivalent, for the reason below.
 
