@@ -2,7 +2,6 @@
 CHECKS := build/checks
 CHECK_RESULTS ?= $(RESULTS)
 PLACED_DB ?= $(CHECK_RESULTS)/3_place.odb
-CTS_DB ?= $(CHECK_RESULTS)/4_cts.odb
 # scan shift and the critical paths read the furthest database there is, the ECO's last
 LATEST_DB := $(lastword $(wildcard $(CHECK_RESULTS)/3_place.odb $(CHECK_RESULTS)/4_cts.odb \
 	$(CHECK_RESULTS)/5_route.odb $(CHECK_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb))
@@ -49,10 +48,15 @@ check-four-state-selftest:
 	fi
 	@echo "four_state.py failed as it should:"; grep '^self-test\|^FAIL' $(CHECKS)/four_state_bad.log | tail -3
 
-# insertion delay and skew of clk, one session a corner
+# insertion delay and skew of clk, one session a corner, on the final layout with its extraction
+# at that corner (flow/final_corners.tcl), or estimated on an earlier database
+CLOCK_DB ?= $(LATEST_DB)
+
 check-clock-tree:
+	@test -n "$(CLOCK_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
 	@status=0; for corner in slow fast; do \
-		CLOCK_DB=$(CTS_DB) CLOCK_CORNER=$$corner $(OPENROAD_CHECK) scripts/clock_tree.tcl || status=1; \
+		spef=$(dir $(CLOCK_DB))6_final_$$corner.spef; test -f $$spef || spef=; \
+		CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef $(OPENROAD_CHECK) scripts/clock_tree.tcl || status=1; \
 	done; exit $$status
 
 # the placed database has no tree

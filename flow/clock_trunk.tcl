@@ -187,28 +187,19 @@ foreach term $registers {
 }
 
 # Gates whose domain is as deep as a quadrant tap would add are fed straight from the
-# nearest node of the spread, because they set the insertion delay of the whole tree.
+# nearest node of the spread, because they set the insertion delay of the whole tree. They are
+# placed after the gate taps, on the nearest node that still has room under the fanout limit:
+# route-10's side nodes drove nine loads, and the ECO's fanout buffer then sat on the deepest branch.
 set direct_threshold [expr {$longest_domain - 0.35}]
 set quadrant_gates [dict create]
+set direct_gates {}
 foreach gate $gates {
-  set term [$gate findITerm CLK]
-  lassign [clock_location $term] x y
+  lassign [clock_location [$gate findITerm CLK]] x y
   if {[dict get $domain_delay [$gate getName]] < $direct_threshold} {
     dict lappend quadrant_gates [quadrant_of $x $y] $gate
-    continue
+  } else {
+    lappend direct_gates $gate
   }
-  set best 1e18
-  foreach candidate {centre west east} {
-    lassign [dict get $nodes $candidate] node_x node_y
-    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set node $candidate
-    }
-  }
-  utl::info FLW 2 "[$gate getName] fed from the $node node"
-  $term disconnect
-  $term connect [lindex [dict get $nodes $node] 2]
 }
 
 # gate taps on the side nodes, up to seven nearby gates each
@@ -253,6 +244,38 @@ dict for {quadrant members} $quadrant_gates {
       [$gate findITerm CLK] connect $tap_net
     }
   }
+}
+
+proc node_loads {net} {
+  return [llength [lsearch -all -inline -not [lmap term [$net getITerms] {$term isInputSignal}] 0]]
+}
+
+set fanout_limit 8
+foreach gate $direct_gates {
+  set term [$gate findITerm CLK]
+  lassign [clock_location $term] x y
+  # the early nodes first, the quadrant nodes one stage later only when those are full
+  set ranked {}
+  foreach level {{centre west east} {nw sw ne se}} {
+    lappend ranked {*}[lsort -real -index 1 [lmap candidate $level {
+      lassign [dict get $nodes $candidate] node_x node_y
+      list $candidate [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    }]]
+  }
+  set node ""
+  foreach entry $ranked {
+    set candidate [lindex $entry 0]
+    if {[node_loads [lindex [dict get $nodes $candidate] 2]] < $fanout_limit} {
+      set node $candidate
+      break
+    }
+  }
+  if {$node eq ""} {
+    utl::error FLW 6 "no node of the spread has room for [$gate getName]"
+  }
+  utl::info FLW 2 "[$gate getName] fed from the $node node"
+  $term disconnect
+  $term connect [lindex [dict get $nodes $node] 2]
 }
 
 # no clock net above the fanout limit

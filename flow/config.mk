@@ -12,8 +12,9 @@ export SWS_SDC_FILE = flow/sws_flow.sdc
 export SWS_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SWS_SRAM).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SWS_SRAM).gds
-# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, which the resizer refuses
-# (RSZ-0169). The flow reads run-time copies with 0.064 pF, and the SDC sets the same limit.
+# The flow platform's copies of the SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF,
+# which the resizer refuses (RSZ-0169). The kit's own views give 0.064 pF. The flow reads
+# run-time copies of the platform's views with 0.064 pF, and the SDC sets the same limit.
 export ADDITIONAL_SLOW_LIBS = $(WORK_HOME)/lib/$(SWS_SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(WORK_HOME)/lib/$(SWS_SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(WORK_HOME)/lib/$(SWS_SRAM)_typ_1p20V_25C.lib

@@ -15,8 +15,8 @@ set_load 0.010 [all_outputs]
 set_load 0.025 [get_ports m_axis_*]
 
 # SRAM read data
-# The SRAM views state the A_DOUT limit as 6.4e-14 in pF units, which no load meets. The intended
-# 64 fF is set here instead.
+# The flow platform's SRAM views state the A_DOUT limit as 6.4e-14 in pF units, which no load
+# meets. The kit's own views give 64 fF, which is set here.
 set_max_capacitance 0.064 [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] -filter "direction == output"]
 
 source /opt/signoff/sdc.tcl

@@ -37,7 +37,7 @@ reason = "scan chains are stitched by the flow after placement; the RTL declares
 
 [[timing.macro_pin]]
 name = ["u_bank_*.u_sram.memory/A_DOUT*"]
-reason = "the SRAM's Liberty states A_DOUT's max_capacitance as 6.4e-14 in a file whose unit is the pF, which no load meets; the SDC holds these pins to 0.064 pF, the value the datasheet intends"
+reason = "the flow platform's copy of the SRAM Liberty, which sign-off reads, states A_DOUT's max_capacitance as 6.4e-14 in a file whose unit is the pF, which no load meets; the kit's own Liberty gives 0.064 pF, and the SDC holds these pins to that value"
 
 [[allow]]
 what = "constant_output"
