@@ -1,4 +1,5 @@
-include = "signoff/sws.limits.toml"
+# the feed points are where the chip's TopMetal2 straps cross the supply pins (scripts/feed_points.py)
+include = ["signoff/sws.limits.toml", "signoff/sws.sources.toml"]
 design = "design.json"
 # DRC with the extra rules on a 2.4 mm2 die, and gate-level runs at 55,000 cells, outlast the stock time-outs
 patience = 3
