@@ -88,7 +88,9 @@ Power
 
 The block has one supply pair, VDD and VSS, at 1.08 V to 1.32 V over the
 corners. Its supply pins are vertical TopMetal1 straps, 4.0 um wide, over the
-full die height (y = 0 to 1,281.42 um), 25 of each net.
+full die height (y = 0 to 1,285.20 um), 25 of each net. VDD has one more pin
+shape, a TopMetal1 strap from y = 11.12 to 144.27 um at x = 1,093.58 um, in
+the channel between W2 and W3.
 
 .. list-table::
    :header-rows: 1
@@ -104,12 +106,82 @@ full die height (y = 0 to 1,281.42 um), 25 of each net.
      - x = 61.48 + 75.6 n, n = 0 to 24
      - 75.6 um
 
-The chip's TopMetal2 straps must run east to west across the block and land on
-the TopMetal1 straps with TopVia2 where they cross. Every TopMetal1 strap of
-each net must be crossed by at least one chip strap of that net. The block's
-static drop limit is 3% per rail, its share of the chip's budget, and the chip
-grid's own drop adds to it. The block's drop has not been measured at those feed points, so the
-TopMetal2 pitch that the limit needs is not known (section Open items).
+Chip grid
+---------
+
+The block assumes a chip grid of horizontal TopMetal2 straps that repeats its
+own strap pattern turned by 90 degrees. Positions are in the block's frame,
+with the origin at the lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - assumed
+   * - layer and direction
+     - TopMetal2, east to west
+   * - width
+     - 4.0 um
+   * - pitch
+     - 75.6 um for each net, VSS and VDD alternating every 37.8 um
+   * - VSS straps
+     - y = 23.68 + 75.6 n, n = 0 to 16
+   * - VDD straps
+     - y = 61.48 + 75.6 n, n = 0 to 16
+   * - connection
+     - TopVia2 at every crossing with a TopMetal1 strap of the same net
+
+TopMetal2 is the kit's horizontal layer, at right angles to the block's
+TopMetal1 straps. The pitch is that of the block's straps and of the stock
+grid of the flow platform for IHP SG13G2, so every block strap is fed every
+75.6 um along its length. The die height is exactly 17 pitches, so the pattern runs on across
+the north and south edges when the block's origin lies on the chip's 75.6 um
+grid. A 4.0 um strap matches the block's straps and takes 2 x 2 TopVia2 cuts
+at each crossing (0.9 um cuts at 1.96 um pitch inside 0.55 um of enclosure),
+where a 2.2 um strap takes one. The straps cover 10.6% of TopMetal2 over the
+block and leave the rest to chip routing. A sparser chip grid has not been
+analysed, and the drop below holds for this grid only.
+
+Static IR drop
+--------------
+
+Sign-off feeds each net at the points where these chip straps cross the
+block's pins, 427 on VDD and 425 on VSS, as ideal supplies on TopMetal1.
+``scripts/feed_points.py`` computes them from the routed DEF into the
+sign-off configuration. The load is the power of the workload run on the
+final netlist, 66.08 mW at the typical corner (1.2 V).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 18 44
+
+   * - net
+     - worst drop
+     - of 1.2 V
+     - of the 3% limit
+     - place
+   * - VDD
+     - 1.12 mV
+     - 0.094%
+     - 3.1%
+     - input-stream hold cells west of the first VDD strap, x = 12 to
+       25 um, y = 930 um, below W0
+   * - VSS
+     - 1.20 mV
+     - 0.100%
+     - 3.3%
+     - clock buffers of the north-west quadrant, x = 372 to 426 um,
+       y = 949 um, along the pin edge of W0
+
+The figures come from run ir-1 (``signoff run --only power,ir`` on the layout
+of eco-2). Fed over the whole length of every strap (signoff-6), the drop is
+1.11 mV on VDD and 1.19 mV on VSS, so the feed points add about 0.01 mV. The
+drop is set by the Metal1 rails, which carry a cell's current along half a
+strap pitch (37.8 um) to the nearest via stack under a strap, and up to 51 um
+west of the first VDD strap. The block thus uses about a thirtieth of
+its 3% share of the rail, and the chip grid's own drop adds to it. Against the
+slow corner's 1.08 V, the same 1.20 mV would be 0.11%.
 
 Clocks
 ======
@@ -251,9 +323,9 @@ Timing as placed
    * - power of the workload run
      - 66.08 mW
      - signoff-6
-   * - static IR drop, fed over every TopMetal1 strap
-     - 0.099% (VDD), 0.092% (VSS)
-     - signoff-6
+   * - static IR drop at the chip grid's feed points
+     - 0.094% (VDD), 0.100% (VSS)
+     - ir-1
 
 The three named paths close as single-cycle paths with no exception.
 
@@ -306,11 +378,11 @@ Open items
        registers
    * - clock insertion delay
      - 2.714 ns at slow, 14 ps over the limit; skew 0.325 ns
-   * - static IR drop and the chip's TopMetal2 pitch
-     - 0.099% fed over every strap; not measured at the chip's feed points,
-       so the TopMetal2 pitch that the limit needs is not known. The plan's
-       Metal5 stripes over the logic are not built (PDN-0179), so the rails
-       reach TopMetal1 only through the via stacks under the straps.
+   * - power grid
+     - The plan's Metal5 stripes over the logic are not built (PDN-0179), so
+       the rails reach TopMetal1 only through the via stacks under the straps,
+       and the rails set the drop (0.100% at the chip grid's feed points,
+       ir-1). A chip grid sparser than the one assumed has not been analysed.
    * - pin order and chain order
      - set by the placer, fixed only by the hand-off LEF and netlist
    * - size
