@@ -299,6 +299,15 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      - 0 (main deck)
      - 871,119
      - route-10.rst
+   * - ir-1
+     - power and IR of eco-2, fed at the chip grid's crossings
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir-1.rst
 
 .. image:: route.png
 
