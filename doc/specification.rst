@@ -1076,11 +1076,11 @@ rails along Metal1 over half a strap pitch (37.8 um) to the nearest stack.
 
 The static drop target is 2% of the rail (21.6 mV at 1.08 V) inside the 3%
 limit (32.4 mV) for each rail. The 3% is the block's share of the chip's
-budget, and the chip grid's own drop adds to it. The drop is to be measured
-with the power of the workload run, fed only where the chip's TopMetal2 straps
-cross the TopMetal1 straps. That has not been done: sign-off feeds the grid over
-every TopMetal1 strap, where the drop is 0.099% on VDD (eco-1), which understates
-the drop at the chip's feed points.
+budget, and the chip grid's own drop adds to it. The drop is measured with the
+power of the workload run, fed only where the chip's TopMetal2 straps cross the
+TopMetal1 straps, with the chip grid that the integration notes state (section
+Chip grid). It is 1.20 mV on VSS and 1.12 mV on VDD at the typical corner,
+0.100% of its 1.2 V (ir-1).
 
 Verification
 ============
