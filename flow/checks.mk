@@ -8,12 +8,14 @@ LATEST_DB := $(lastword $(wildcard $(CHECK_RESULTS)/3_place.odb $(CHECK_RESULTS)
 	$(CHECK_RESULTS)/5_route.odb $(CHECK_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb))
 PATHS_DB ?= $(LATEST_DB)
 SCAN_DB ?= $(LATEST_DB)
+BREAKDOWN_DB ?= $(LATEST_DB)
 # extracted parasitics only go with the final database, estimates otherwise
 CHECK_SPEF ?= $(if $(filter %6_final.odb,$(PATHS_DB)),$(wildcard $(dir $(PATHS_DB))6_final.spef))
 OPENROAD_CHECK = openroad -no_init -exit -threads 4
 
 .PHONY: check-scan check-scan-selftest check-four-state check-four-state-selftest check-clock-tree \
-	check-clock-tree-selftest check-critical-paths check-critical-paths-selftest checks selftests
+	check-clock-tree-selftest check-critical-paths check-critical-paths-selftest checks selftests \
+	cell-breakdown cell-breakdown-selftest
 
 SIGNOFF_CHECKS = checks selftests
 
@@ -85,3 +87,19 @@ check-critical-paths-selftest:
 		fi; \
 		echo "critical_paths.tcl failed as it should at the $$corner corner:"; grep '^FAIL\|exception' $(CHECKS)/critical_paths_bad.log | head -4; \
 	done
+
+# placed cells by origin, a record for the size and not a sign-off check
+cell-breakdown:
+	@test -n "$(BREAKDOWN_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
+	CELL_DB=$(BREAKDOWN_DB) $(OPENROAD_CHECK) scripts/cell_breakdown.tcl
+
+# without the prefixes load_slew and max_cap, the repair buffers of those names are left over
+cell-breakdown-selftest:
+	@test -n "$(BREAKDOWN_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@if CELL_DB=$(BREAKDOWN_DB) CELL_REPAIR_PREFIXES="fanout input output rebuffer wire split hold eco_wire_buffer_" \
+		$(OPENROAD_CHECK) scripts/cell_breakdown.tcl > $(CHECKS)/cell_breakdown_bad.log 2>&1; then \
+		echo "cell_breakdown.tcl passed with two repair prefixes left out"; exit 1; \
+	fi
+	@grep -q 'max_cap\|load_slew' $(CHECKS)/cell_breakdown_bad.log || { echo "cell_breakdown.tcl failed, but not on the repair buffers"; exit 1; }
+	@echo "cell_breakdown.tcl failed as it should:"; grep '^FAIL\|^unclassified' $(CHECKS)/cell_breakdown_bad.log
