@@ -304,3 +304,6 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
 
 ``route.png`` is the routed layout after the ECO, written by ``flow/route_image.tcl`` and reduced
 to 64 colours. ``place.png`` is the placement of place-7.
+
+``cell-breakdown.rst`` is not a flow run. It counts the placed cells of eco-2 by origin with
+``make cell-breakdown``.

@@ -1,0 +1,55 @@
+Placed cells of eco-2 by origin
+===============================
+
+The size estimate of the requirements, about 33,000 placed cells, was made before the design, and
+the routed layout after its ECO (eco-2, signed off as signoff-6) holds 58,105. To see where the
+cells come from, ``scripts/cell_breakdown.tcl`` sorts every placed cell of eco-2's
+``6_final.odb`` into one category and checks that the categories add up to the total that sign-off
+reports as ``placed_cells`` (no fill, decap or tap cells, no SRAMs)::
+
+    make cell-breakdown BREAKDOWN_DB=<work>/results/ihp-sg13g2/sws/eco/6_final.odb
+
+.. code-block:: text
+
+    category                                cells   area (um2)
+    logic cells from synthesis              39357     366673.9
+    flops (scan flops)                       4807     305447.0
+    tie cells on flop RESET_B                4374      31744.7
+    other tie cells                          1240       8999.4
+    hold delay cells                         1786      29164.7
+    repair buffers and inverters             4332      43687.1
+    clock tree buffers and inverters         2079      83246.5
+    clock gates                                57       1758.2
+    antenna diodes                             73        397.4
+    sum of the categories                   58105     871118.8
+    placed cells (no fill, decap or tap)    58105     871118.8
+    SRAMs (not placed cells)                    6     559083.2
+    reset ties: 4374 serve 4374 flops (4374 with 1 flops each)
+    shared by up to 8 flops within squares of 40 um: 904 reset ties, 3470 fewer cells, 25183.9 um2 less
+    PASS every placed cell is in one category
+
+The total and the area agree with signoff-6 (58,105 placed cells, 871,119 um2). The logic count
+equals the logic cells of the synthesized netlist ``1_2_yosys.v`` of the same build, counted
+without its buffers, flops, clock gates, ties and delay cells, so no logic cell was added or lost
+after synthesis.
+
+The categories are assigned in this order: antenna cells by their LEF class, flops
+(``sg13g2_sdfrbpq``) and clock gates (``sg13g2_slgcp``) by cell, a ``sg13g2_tiehi`` whose output
+drives only RESET_B pins of flops as a reset tie, every other tie cell, ``sg13g2_dlygate*`` as hold
+cells, then buffers and inverters by name prefix. The clock prefixes found in eco-2 are ``clk_``
+(the designed trunk and its balance chains), ``clkbuf_`` and ``clkload`` (the tree builder) and
+``eco_fanout_buffer_`` (the ECO's clock fanout split). The repair prefixes are ``fanout``,
+``rebuffer``, ``wire``, ``input``, ``output``, ``load_slew``, ``max_cap`` and ``eco_wire_buffer_``.
+A cell that the flow added under any other name is left unclassified, and the script then fails.
+
+Every reset tie drives exactly one flop, because the flow's tie repair in the floorplan step places
+one tie cell for every pin. The remaining 433 of the 4,807 flops are control registers on a reset
+net. The other tie cells hold SRAM inputs (390 high on A_BM and A_DLY, 846 low on the BIST inputs),
+the data pins of the two reset synchronizers' first stages high and ``m_axis_tdata[63:62]`` low. The
+last line counts the ties that would remain if one tie served up to eight tied flops (the library's
+fanout limit) in each 40 um square of the placement.
+
+``make cell-breakdown-selftest`` runs the script with ``load_slew`` and ``max_cap`` left out of
+the repair prefixes. It fails as it should, with 73 cells unclassified ("FAIL the categories
+hold 58032 of 58105 placed cells"). The breakdown is a record and is not one of the checks of
+``make signoff``.
