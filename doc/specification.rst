@@ -19,9 +19,9 @@ normalized correlation peak. One 64-bit result leaves for each of the 30
 position pairs of a row. The block is one flat hard macro in IHP SG13G2 (top
 module ``sws``) closed at 143 MHz at the slow corner (1.08 V, 125 C), with hold
 also closed at the fast corner. It holds six ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-SRAMs and, at ``CORR_LANES = 2``, 52,578 placed cells (run place-7). A partition
-was rejected because the hold enable, the twiddle bus and the reference-sample
-broadcast span the block as single-cycle nets.
+SRAMs and, at ``CORR_LANES = 2``, 58,105 placed cells (run eco-2, section
+Size). A partition was rejected because the hold enable, the twiddle bus and
+the reference-sample broadcast span the block as single-cycle nets.
 
 The ports, the ring registers and their timing are given in the interface
 specification, and the outline, pins, supplies and views in the integration
@@ -32,9 +32,9 @@ Units
 
 The sizing parameter is ``CORR_LANES`` (2 to 6). It was set to 2 after the
 first full synthesis, because 2 is the value that brings the placed cell count
-nearest the planned 33,000, and it is also the lowest value allowed. The
-planned estimates are kept beside the measured figures where a unit has been
-measured on its own.
+nearest the requirements' estimate of 33,000, and it is also the lowest value
+allowed. The planned estimates are kept beside the measured figures where a
+unit has been measured on its own.
 
 .. list-table::
    :header-rows: 1
@@ -115,60 +115,120 @@ measured on its own.
 Size
 ----
 
-The architecture plan's size of about 33,000 placed cells is not met. The butterfly lanes
-and peak picking are larger than planned, and the kit has no flip-flop without
-a reset pin, so a datapath flop is ``sg13g2_dfrbpq_1`` with RESET_B tied high
-through its own tie cell. Synthesis also drives long nets through trees of ABC
-buffers, which the floorplan step removes and placement repairs again.
+The planned size is 58,105 placed cells with 871,119 um2 of cell area, beside
+the six SRAMs (559,083 um2). Placed cells are counted as sign-off counts them,
+without fill, decap and tap cells and without the SRAMs. The figures are those
+of run eco-2, the routed layout after its ECO, and each row of the table below
+is one line of ``make cell-breakdown`` on its database. They will be replaced
+by the same command's output on the final layout.
+
+The requirements' estimate of about 33,000 placed cells was made before the
+design, so it is corrected here rather than missed. ``CORR_LANES`` is already
+at its lowest value of 2. The butterfly lanes and peak picking are larger than
+their estimates (section Units). The kit has no flip-flop without a reset pin,
+so every datapath flop holds its RESET_B high through a tie cell of its own.
+Hold repair, timing and electrical repair and the clock tree add the rest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 18 18 20
+   :widths: 56 22 22
 
-   * - figure
-     - planned
-     - measured
-     - source
-   * - synthesized cells, ``CORR_LANES = 4``
-     -
-     - 101,919, about 51,900 of them ABC buffers
-     - first full synthesis (``make synth``)
-   * - synthesized cells, ``CORR_LANES = 2``
-     -
-     - 89,632, 45,599 of them ABC buffers
-     - floorplan generator, place-7
-   * - logic cells without ABC buffers
-     - about 35,000
-     - 44,033
-     - floorplan generator, place-7
-   * - cell area, flops counted as scan flops, tie cells included
-     - 700,000 um2
-     - 702,459 um2
-     - floorplan generator, place-7
+   * - part
+     - placed cells
+     - cell area (um2)
+   * - logic cells from synthesis
+     - 39,357
+     - 366,674
+   * - flops, every one a scan flop
+     - 4,807
+     - 305,447
+   * - tie cells holding a flop's RESET_B high, one flop each
+     - 4,374
+     - 31,745
+   * - other tie cells (SRAM mask and test inputs, two synchronizer inputs,
+       two output bits)
+     - 1,240
+     - 8,999
+   * - hold delay cells
+     - 1,786
+     - 29,165
+   * - repair buffers and inverters
+     - 4,332
+     - 43,687
+   * - clock tree buffers and inverters
+     - 2,079
+     - 83,247
+   * - clock gates
+     - 57
+     - 1,758
+   * - antenna diodes
+     - 73
+     - 397
    * - placed cells
-     - about 39,000
-     - 52,578
-     - place-7
-   * - placed cell area
-     -
-     - 739,571 um2
-     - place-7
-   * - tie cells (4,691 high, 848 low)
-     - none
-     - 5,539, of which 4,299 hold a flop's RESET_B high
-     - placed DEF of place-7
-   * - scan flops
-     -
-     - 4,733
-     - place-7, floorplan check
-   * - clock gates (``sg13g2_slgcp_1``)
-     -
-     - 56
-     - place-7
+     - 58,105
+     - 871,119
+   * - SRAMs, not counted as placed cells
+     - 6
+     - 559,083
 
-The cell area, not the cell count, sets the outline, and it came out within
-0.4% of the plan, so the outline is as planned (section Floorplan). The clock
-tree and hold repair will add cells.
+The cell area, not the cell count, sets the outline. The outline was planned
+for 700,000 um2 of cell area (flops counted as scan flops, tie cells included,
+ABC buffers left out), and the frozen RTL gives 709,369 um2, so the outline is
+as planned (section Floorplan).
+
+Each reset tie drives one RESET_B pin, because the flow's tie repair in the
+floorplan step places a tie cell for every pin. One tie could serve several
+neighbouring flops instead. With up to eight flops to a tie inside each 40 um
+square of the eco-2 placement, 904 ties would remain, so 3,470 cells and
+25,184 um2 of cell area would go (``make cell-breakdown``). Eight flops to every
+tie regardless of distance would leave 547 ties, which bounds the saving at
+3,827 cells and 27,775 um2, 3.2% of the cell area. The outline would not
+change. Whether sharing is safe on this kit was assessed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - concern
+     - assessment
+   * - output drive
+     - ``sg13g2_tiehi`` drives L_HI through one PMOS transistor whose gate is
+       held low inside the cell. RESET_B is a static gate load, so eight pins
+       and their wire draw only leakage and the output stays at VDD. The
+       Liberty sets no limit of its own on L_HI, so the library's defaults of
+       0.3 pF and a fanout of 8 apply.
+   * - the kit's rules for tie cells
+     - The kit's Liberty, netlists and release notes set no limit on the loads
+       of one tie cell beyond those defaults. The kit's layout rules have not
+       been searched for such a rule, and must be before the change.
+   * - gate oxide and ESD
+     - Tie cells exist so that no gate is wired straight to a supply rail,
+       where a supply transient or an ESD event would reach the gate oxide with
+       nothing in series. A shared tie keeps this, because every RESET_B still
+       hangs on a transistor's drain. No tie net may be joined to VDD, and
+       sign-off's antenna check covers the longer tie nets like any other net.
+   * - fanout limit of 8
+     - A tie may drive at most eight RESET_B pins, or sign-off's fanout check
+       fails on its output. The estimate above keeps to eight.
+   * - scan and test
+     - A defect that holds a tie output low keeps every flop of its group in
+       reset, so each chain through them shifts only zeros. The chain test
+       still finds it, but one fault then covers up to eight flops, possibly on
+       several chains, and diagnosis narrows it only to the group. A tie output
+       stuck high cannot be detected in either arrangement, because high is its
+       intended value.
+   * - LVS
+     - A shared tie is a net with more pins, both in the layout and in the
+       netlist written from the same database, so LVS compares it like any
+       other net. The scan-inserted netlist of the hand-off changes with it.
+   * - equivalence and electrical checks
+     - Every RESET_B still sees a constant 1, so the function is unchanged.
+       Sign-off's equivalence check must still prove the new netlist against
+       the RTL, and its slew, capacitance and fanout checks must pass on the
+       new tie nets.
+
+Shared reset ties are not part of this release. They would need a change of
+the flow's tie step, a new placement and route, and a full sign-off run.
 
 Formats
 =======
