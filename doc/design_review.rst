@@ -2,18 +2,18 @@
 sws design review
 =================
 
-The architecture plan was reviewed against the requirements before design
-work, by working concrete cases through it and recomputing its budgets. Every
-finding below is fixed in the specification and the reference model, or stands
-with its reason. No requirement was eased.
+The design in the specification was reviewed against the requirements before
+the RTL was written, by working concrete cases through it and recomputing its
+budgets. Every finding below is fixed in the specification and the reference
+model, or stands with its reason. No requirement was eased.
 
 The status column gives what exists and passes today. A test or run that is
 not yet run covers nothing until it does. Bench runs are the 12 runs of the
 testbench, made by ``make bench`` with the named test, and every one of them
 passes at ``CORR_LANES = 2``. Flow runs are recorded in runs/.
 
-Review of the plan
-==================
+Review of the specification
+===========================
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ Review of the plan
      - done. A lane is 8,018 to 10,605 cells (runs/butterfly_trial.rst). The
        full synthesis gives 101,919 cells at four lanes and 89,632 at two
        (runs/place-timing.rst). ``CORR_LANES`` is 2, and the specification
-       states the measured size of 52,578 placed cells (place-7).
+       states the revised planned size of 58,105 placed cells (eco-2).
    * - R10
      - The input-bank channel was both a placement row and a keep-out.
        Registers in the band would sit up to 1,150 um from A_DOUT, whose load
@@ -148,12 +148,12 @@ Review of the plan
        1,894.08 x 1,262.52 um, W0/W1 gap 324.8 um, so the fallback is not
        needed. Global routing has no overflow at the gap (route-10).
 
-Second reading of the plan
-==========================
+Second reading of the specification
+===================================
 
-A second reading of the plan worked six more cases through it. Each fix below
-is in the specification, the reference model and the RTL, and each case has a
-passing test.
+A second reading of the specification worked six more cases through the
+design. Each fix below is in the specification, the reference model and the
+RTL, and each case has a passing test.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ passing test.
 Changes since the review
 ========================
 
-The implementation departs from the reviewed plan in the points below. They
+The implementation departs from the reviewed design in the points below. They
 are described in the specification, sections Floorplan and Power grid, and
 have not been through a review of their own.
 
