@@ -308,14 +308,12 @@ Open items
      - 2.714 ns at slow, 14 ps over the limit; skew 0.325 ns
    * - static IR drop and the chip's TopMetal2 pitch
      - 0.099% fed over every strap; not measured at the chip's feed points,
-       so the TopMetal2 pitch that the limit needs is not known. The plan's
-       Metal5 stripes over the logic are not built (PDN-0179), so the rails
-       reach TopMetal1 only through the via stacks under the straps.
+       so the TopMetal2 pitch that the limit needs is not known. The Metal5
+       stripes over the logic of the reviewed grid are not built (PDN-0179),
+       so the rails reach TopMetal1 only through the via stacks under the
+       straps.
    * - pin order and chain order
      - set by the placer, fixed only by the hand-off LEF and netlist
-   * - size
-     - 58,105 placed cells (eco-2) against the architecture plan's 33,000
-       (specification, section Size)
    * - hand-off views
      - no Makefile target yet for LEF and Liberty; GDS, netlist and SPEF are
        the results of the flow variant ``eco``

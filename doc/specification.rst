@@ -990,21 +990,21 @@ The correlator lanes are not given a placement of their own. The slack-weighted
 placement of the reference document on linear cell placement with net delay
 reserves has not been used.
 
-Departures from the plan
-------------------------
+Departures from the reviewed floorplan
+--------------------------------------
 
-The measured cell area is within 0.4% of the plan's 700,000 um2, so the outline
-is as planned and the fallback of finding R11 of the design review (input-bank
-read data over W0 and W1 on Metal5 and TopMetal1) is not needed. The
-arrangement inside the outline differs from the architecture plan, section
-Floorplan.
+The measured cell area is within 0.4% of the 700,000 um2 that the outline was
+planned for (section Size), so the outline is as planned and the fallback of
+finding R11 of the design review (input-bank read data over W0 and W1 on Metal5
+and TopMetal1) is not needed. The arrangement inside the outline differs from
+the floorplan that the design review examined, in the points below.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 26 26 30
 
    * - item
-     - plan
+     - reviewed
      - as built
      - reason
    * - north row
@@ -1128,11 +1128,12 @@ and no signal is routed above TopMetal1.
        x = 61.48 + 75.6 n (n = 0 to 24)
      - the Metal1 rails through via stacks, and the chip grid above
 
-The plan's horizontal Metal5 stripes over the logic are not built. With them,
-pdngen left the rails near each stripe unconnected (PDN-0179), because a Metal5
-stripe keeps the Metal1 to TopMetal1 stacks of the other net off the nearest
-rails. This is an open item, because the grid now carries the current of the
-rails along Metal1 over half a strap pitch (37.8 um) to the nearest stack.
+The horizontal Metal5 stripes over the logic of the reviewed grid are not
+built. With them, pdngen left the rails near each stripe unconnected
+(PDN-0179), because a Metal5 stripe keeps the Metal1 to TopMetal1 stacks of the
+other net off the nearest rails. This is an open item, because the grid now
+carries the current of the rails along Metal1 over half a strap pitch (37.8 um)
+to the nearest stack.
 
 The static drop target is 2% of the rail (21.6 mV at 1.08 V) inside the 3%
 limit (32.4 mV) for each rail. The 3% is the block's share of the chip's
