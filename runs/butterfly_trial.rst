@@ -91,12 +91,13 @@ stock script, Booth first   6,774    91,935      24,935
 Consequences for the size estimate
 ----------------------------------
 
-The plan counts 6,000 cells a lane. The measured lane is 8,000 to 10,600 cells, 34% to 77% over,
-so two lanes add roughly 4,000 to 9,200 cells to the first full synthesis. The area is closer to
-plan, because the lane is built from small cells (12 to 16 um2 a cell against the block average of
-about 20 um2). At 98,500 to 124,800 um2 a lane is near the 120,000 um2 that 6,000 average cells
-stand for. The outline follows area, so the lane result alone does not move it. The cell count
-does, through the choice of CORR_LANES, which is set after the first full synthesis.
+The specification estimates 6,000 cells a lane (section Units). The measured lane is 8,000 to 10,600
+cells, 34% to 77% over, so two lanes add roughly 4,000 to 9,200 cells to the first full synthesis.
+The area is closer to the estimate, because the lane is built from small cells (12 to 16 um2 a cell
+against the block average of about 20 um2). At 98,500 to 124,800 um2 a lane is near the 120,000 um2
+that 6,000 average cells stand for. The outline follows area, so the lane result alone does not move
+it. The cell count does, through the choice of CORR_LANES, which is set after the first full
+synthesis.
 
 Not covered
 -----------

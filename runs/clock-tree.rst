@@ -5,9 +5,9 @@ The tree is built by the flow's tree builder on ``3_place.odb`` with leaves of a
 (``CTS_CLUSTER_SIZE = 8``) and root buffers every 100 um (``CTS_BUF_DISTANCE = 100``), all in
 ``sg13g2_buf_16``. ``flow/post_cts.tcl`` then reads the SDC again against the built tree, frees
 ``scan_en``, and repairs setup and hold at both corners with a hold margin of 0.05 ns. The
-designed structure of the architecture plan (a placed trunk from the southwest corner to the
-centre of the band, then a balanced spread to the quadrants and both SRAM rows) was added later
-(section Designed trunk).
+designed structure of the specification, section Clock tree (a placed trunk from the southwest
+corner to the centre of the band, then a balanced spread to the quadrants and both SRAM rows), was
+added later (section Designed trunk).
 
 The tree builder splits ``clk`` into a tree for the clock gates and SRAM clock pins and one for
 the ungated registers, and then balances the two::
@@ -93,7 +93,7 @@ stage, and below each clock gate the builder splits two ways at every level, six
 buffers deep, which costs 0.47 to 1.38 ns after the gate. The gates are reached between 1.65 and
 2.64 ns, and eleven balancing buffers (1.2 ns) hold back the ungated registers to match them.
 
-``flow/clock_trunk.tcl`` (``PRE_CTS_TCL``) builds the plan's structure from the floorplan:
+``flow/clock_trunk.tcl`` (``PRE_CTS_TCL``) builds that structure from the floorplan:
 
 1. the trees below the 56 clock gates, built first, so that the depth of each gated domain is
    known;

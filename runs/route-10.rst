@@ -51,8 +51,8 @@ estimated, through trees of ``sg13g2_buf_1``::
 Repair at global route without rebuffering could only resize, and left those trees as they
 were. Route-12 (the trunk with rebuffering at global route) reached +0.101 ns after repair at
 global route, and was stopped in detailed routing for lack of time; its routed figures are not
-known. The trunk was kept, because it routed better than the stock tree and is the plan's
-structure.
+known. The trunk was kept, because it routed better than the stock tree and is the structure of
+the specification, section Clock tree.
 
 ECO
 ---
