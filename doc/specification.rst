@@ -200,7 +200,7 @@ change. Whether sharing is safe on this kit was assessed as follows.
    * - the kit's rules for tie cells
      - The kit's Liberty, netlists and release notes set no limit on the loads
        of one tie cell beyond those defaults. The kit's layout rules have not
-       been searched for such a rule, and must be before the change.
+       been searched for such a rule, which must be done before the change.
    * - gate oxide and ESD
      - Tie cells exist so that no gate is wired straight to a supply rail,
        where a supply transient or an ESD event would reach the gate oxide with
