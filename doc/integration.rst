@@ -379,15 +379,13 @@ Open items
    * - clock insertion delay
      - 2.714 ns at slow, 14 ps over the limit; skew 0.325 ns
    * - power grid
-     - The plan's Metal5 stripes over the logic are not built (PDN-0179), so
-       the rails reach TopMetal1 only through the via stacks under the straps,
-       and the rails set the drop (0.100% at the chip grid's feed points,
-       ir-1). A chip grid sparser than the one assumed has not been analysed.
+     - The Metal5 stripes over the logic of the reviewed grid are not built
+       (PDN-0179), so the rails reach TopMetal1 only through the via stacks
+       under the straps, and the rails set the drop (0.100% at the chip grid's
+       feed points, ir-1). A chip grid sparser than the one assumed has not
+       been analysed.
    * - pin order and chain order
      - set by the placer, fixed only by the hand-off LEF and netlist
-   * - size
-     - 58,105 placed cells (eco-2) against the architecture plan's 33,000
-       (specification, section Size)
    * - hand-off views
      - no Makefile target yet for LEF and Liberty; GDS, netlist and SPEF are
        the results of the flow variant ``eco``
