@@ -119,7 +119,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", default="flow/floorplan.toml")
     parser.add_argument("--netlist", help="synthesized netlist; without it --cell-area is used")
-    parser.add_argument("--cell-area", type=float, default=700000.0, help="um2, the plan's estimate")
+    parser.add_argument("--cell-area", type=float, default=700000.0, help="um2, the estimate when no netlist is given")
     parser.add_argument("--lef", nargs="+", required=True, help="technology-free cell LEFs, SRAM included")
     parser.add_argument("--out", required=True, help="folder for sws_floorplan.mk and sws_floorplan.tcl")
     args = parser.parse_args()
