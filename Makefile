@@ -144,14 +144,15 @@ $(WORK)/eco.done: $(WORK)/finish.done $(STAMPS)/eco.sha
 
 # the project's own checks on the routed design, listed by flow/checks.mk
 -include flow/checks.mk
+-include flow/views.mk
 SIGNOFF_CHECKS ?=
 
 signoff-checks: eco $(SIGNOFF_CHECKS)
 
-# every stage from a clean tree, then every check of the sign-off command on the ECO's layout and
-# the project's own checks
+# every stage from a clean tree and the hand-off views, then every check of the sign-off command on
+# the ECO's layout and the project's own checks
 signoff: clean
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco views
 	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) -j $(NUM_CORES) --out build/signoff/sws; status=$$?; \
 		$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
 
@@ -189,4 +190,5 @@ bench:
 ci: bench place early check-floorplan check-floorplan-selftest
 
 clean:
-	rm -rf $(WORK) build/signoff/early build/signoff/bench build/signoff/sws $(ECO_SIGNOFF) build/selftest
+	rm -rf $(WORK) build/signoff/early build/signoff/bench build/signoff/sws $(ECO_SIGNOFF) build/selftest \
+		$(VIEWS) $(VIEWS_RUN) $(VIEWS_EXTRACTION)
