@@ -93,3 +93,43 @@ views-commit: $(VIEWS)/sws.lef $(VIEWS_TIMING)
 	cp $^ views/
 	python3 scripts/pin_table.py --lef views/sws.lef --out doc/pins.rst
 
+# the views against the database and the block's own timing in each mode at each corner
+VIEWS_CHECK := $(CHECKS)/views
+VIEWS_FACTS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/timing_$(mode)_$(corner).tsv))
+VIEWS_CHECK_ARGUMENTS = --lef $(VIEWS)/sws.lef --layout $(VIEWS_CHECK)/layout.tsv --work $(VIEWS_CHECK) \
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+		--timing $(mode) $(corner) $(VIEWS)/sws_$(mode)_$(corner).lib $(VIEWS_CHECK)/timing_$(mode)_$(corner).tsv))
+
+SIGNOFF_CHECKS += check-views
+selftests: check-views-selftest
+
+$(VIEWS_CHECK)/layout.tsv: scripts/layout_facts.tcl $(VIEWS_DB)
+	@mkdir -p $(@D)
+	FACTS_DB=$(VIEWS_DB) FACTS_OUT=$@ $(OPENROAD_VIEWS) scripts/layout_facts.tcl > $(VIEWS_CHECK)/layout.log 2>&1 \
+		|| { tail -5 $(VIEWS_CHECK)/layout.log; exit 1; }
+
+define port_timing
+$(VIEWS_CHECK)/timing_$(1)_$(2).tsv: scripts/port_timing.tcl $(VIEWS_DB) $(VIEWS_RUN)/sws_$(1).sdc $(LIBERTY_$(2)) \
+		$(VIEWS_PARASITICS)/$(2).spef
+	@mkdir -p $$(@D)
+	FACTS_DB=$(VIEWS_DB) FACTS_SDC=$(VIEWS_RUN)/sws_$(1).sdc FACTS_LIBRARY_FILES="$(LIBERTY_$(2))" \
+		FACTS_SPEF=$(VIEWS_PARASITICS)/$(2).spef FACTS_OUT=$$@ \
+		$(OPENROAD_VIEWS) scripts/port_timing.tcl > $(VIEWS_CHECK)/timing_$(1)_$(2).log 2>&1 \
+		|| { tail -5 $(VIEWS_CHECK)/timing_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call port_timing,$(mode),$(corner)))))
+
+check-views: $(VIEWS)/sws.lef $(VIEWS_TIMING) $(VIEWS_CHECK)/layout.tsv $(VIEWS_FACTS)
+	python3 scripts/check_views.py $(VIEWS_CHECK_ARGUMENTS)
+
+# a pin moved to another edge and a setup arc 0.1 ns off must each fail
+check-views-selftest: $(VIEWS)/sws.lef $(VIEWS_TIMING) $(VIEWS_CHECK)/layout.tsv $(VIEWS_FACTS)
+	@for mutation in pin-edge arc; do \
+		if python3 scripts/check_views.py $(VIEWS_CHECK_ARGUMENTS) --mutate $$mutation \
+			> $(VIEWS_CHECK)/selftest_$$mutation.log 2>&1; then \
+			echo "check_views.py passed a view with $$mutation"; exit 1; \
+		fi; \
+		pattern=$$([ $$mutation = pin-edge ] && echo '^FAIL lef pin ' || echo '^FAIL liberty .*: setup '); \
+		grep -q "$$pattern" $(VIEWS_CHECK)/selftest_$$mutation.log || { echo "check_views.py failed, but not on $$mutation"; exit 1; }; \
+		echo "check_views.py failed as it should on $$mutation:"; grep '^self-test\|^FAIL' $(VIEWS_CHECK)/selftest_$$mutation.log; \
+	done
