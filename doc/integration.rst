@@ -83,6 +83,8 @@ fixed, and the LEF of the hand-off is the reference for positions.
 
 The clock pin is at the south-west corner, where the chip's clock spine ends.
 
+.. include:: pins.rst
+
 Power
 =====
 
