@@ -132,13 +132,16 @@ for {set step 1} {$step < $segments} {incr step} {
 set centre_net [add_clock_buffer clk_centre $centre_x $centre_y $net]
 
 # spread to the two halves, then to the quadrants of the band and the SRAM rows
+# Each half has a north and a south buffer side by side. One buffer a half drove nine loads and
+# 0.43 pF at 0.36 ns on route-13, and the ECO then split it on the deepest branch.
 set nodes [dict create centre [list $centre_x $centre_y $centre_net]]
 foreach {side sign} {west -1 east 1} {
   set side_x [expr {$centre_x + $sign * $quarter_width}]
-  set side_net [add_clock_buffer clk_$side $side_x $centre_y $centre_net]
-  dict set nodes $side [list $side_x $centre_y $side_net]
   foreach {row row_sign} {north 1 south -1} {
     set quadrant [string index $row 0][string index $side 0]
+    set side_y [expr {$centre_y + $row_sign * 5 * $dbu}]
+    set side_net [add_clock_buffer clk_${side}_$row $side_x $side_y $centre_net]
+    dict set nodes side_$quadrant [list $side_x $side_y $side_net]
     set quadrant_y [expr {$centre_y + $row_sign * $quarter_height}]
     set quadrant_net [add_clock_buffer clk_quadrant_$quadrant $side_x $quadrant_y $side_net]
     dict set nodes $quadrant [list $side_x $quadrant_y $quadrant_net]
@@ -187,19 +190,30 @@ foreach term $registers {
 }
 
 # Gates whose domain is as deep as a quadrant tap would add are fed straight from the
-# nearest node of the spread, because they set the insertion delay of the whole tree. They are
-# placed after the gate taps, on the nearest node that still has room under the fanout limit:
-# route-10's side nodes drove nine loads, and the ECO's fanout buffer then sat on the deepest branch.
+# nearest node of the spread, because they set the insertion delay of the whole tree.
 set direct_threshold [expr {$longest_domain - 0.35}]
 set quadrant_gates [dict create]
-set direct_gates {}
 foreach gate $gates {
-  lassign [clock_location [$gate findITerm CLK]] x y
+  set term [$gate findITerm CLK]
+  lassign [clock_location $term] x y
   if {[dict get $domain_delay [$gate getName]] < $direct_threshold} {
     dict lappend quadrant_gates [quadrant_of $x $y] $gate
-  } else {
-    lappend direct_gates $gate
+    continue
   }
+  # the nearest early node with room under the fanout limit
+  set best 1e18
+  foreach candidate {centre side_nw side_sw side_ne side_se} {
+    lassign [dict get $nodes $candidate] node_x node_y net
+    set loads [llength [lsearch -all [lmap load [$net getITerms] {$load isInputSignal}] 1]]
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$loads < 8 && $distance < $best} {
+      set best $distance
+      set node $candidate
+    }
+  }
+  utl::info FLW 2 "[$gate getName] fed from the $node node"
+  $term disconnect
+  $term connect [lindex [dict get $nodes $node] 2]
 }
 
 # gate taps on the side nodes, up to seven nearby gates each
@@ -207,7 +221,7 @@ foreach gate $gates {
 # further down, on the quadrant nodes, and the gates take the earlier side nodes.
 set tap_size 7
 dict for {quadrant members} $quadrant_gates {
-  set side [expr {[string index $quadrant 1] eq "w" ? "west" : "east"}]
+  set side side_$quadrant
   lassign [dict get $nodes $quadrant] node_x node_y
   set taps [expr {int(ceil(double([llength $members]) / $tap_size))}]
   set per_tap [expr {int(ceil(double([llength $members]) / $taps))}]
@@ -244,38 +258,6 @@ dict for {quadrant members} $quadrant_gates {
       [$gate findITerm CLK] connect $tap_net
     }
   }
-}
-
-proc node_loads {net} {
-  return [llength [lsearch -all -inline -not [lmap term [$net getITerms] {$term isInputSignal}] 0]]
-}
-
-set fanout_limit 8
-foreach gate $direct_gates {
-  set term [$gate findITerm CLK]
-  lassign [clock_location $term] x y
-  # the early nodes first, the quadrant nodes one stage later only when those are full
-  set ranked {}
-  foreach level {{centre west east} {nw sw ne se}} {
-    lappend ranked {*}[lsort -real -index 1 [lmap candidate $level {
-      lassign [dict get $nodes $candidate] node_x node_y
-      list $candidate [expr {abs($node_x - $x) + abs($node_y - $y)}]
-    }]]
-  }
-  set node ""
-  foreach entry $ranked {
-    set candidate [lindex $entry 0]
-    if {[node_loads [lindex [dict get $nodes $candidate] 2]] < $fanout_limit} {
-      set node $candidate
-      break
-    }
-  }
-  if {$node eq ""} {
-    utl::error FLW 6 "no node of the spread has room for [$gate getName]"
-  }
-  utl::info FLW 2 "[$gate getName] fed from the $node node"
-  $term disconnect
-  $term connect [lindex [dict get $nodes $node] 2]
 }
 
 # no clock net above the fanout limit

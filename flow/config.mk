@@ -45,8 +45,9 @@ export LAYER_PARASITICS_FILE = flow/set_rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-# off with scan flops on this kit, as in its known-good scan recipe
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement left 0.026 ns of setup to repair at global route where the
+# wirelength-driven one left 0.203 ns, for 5.5% more wire (grt-14 against route-13).
+export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/pre_detail_place.tcl
 export PRE_IO_PLACEMENT_TCL = flow/io_constraints.tcl

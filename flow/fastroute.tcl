@@ -1,6 +1,8 @@
 # routing layers
-# TopMetal2 belongs to the chip grid, so signals and clocks stop at TopMetal1.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+# TopMetal2 belongs to the chip grid, so signals and clocks stop at TopMetal1. Clock nets start
+# at Metal4, whose resistance is a quarter of Metal2's, because the spread's long nets lost up
+# to 0.2 ns in their wires on route-13.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 
 # Metal2 and Metal3 are derated hard, because the detailed router spends most of its time where
 # global routing crowds them, and the upper layers still carry the long nets.

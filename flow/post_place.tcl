@@ -1,3 +1,6 @@
+# The flow's detailed placement has just sourced the platform's nominal figures.
+source $::env(LAYER_PARASITICS_FILE)
+
 # legal placement, macros included
 set block [ord::get_db_block]
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/3_place_check.rpt
