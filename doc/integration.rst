@@ -3,85 +3,96 @@ sws integration notes
 =====================
 
 ``sws`` is one flat hard macro in IHP SG13G2 with six
-``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs, placed between the particle-velocity
-estimator, which abuts its west edge, and the speed-map writer, which lies
-across the die to its east. It runs on ``clk`` at 143 MHz and on ``ring_clk``
-at 20 MHz, asynchronous to each other. What is seen at the ports is specified in
-the interface specification, and the design in the specification.
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs. It is placed between the
+particle-velocity estimator, which abuts its west edge, and the speed-map
+writer, which lies across the die to its east. It runs on ``clk`` at 143 MHz
+and on ``ring_clk`` at 20 MHz, asynchronous to each other. What is seen at the
+ports is specified in the interface specification, and the design in the
+specification.
 
-The block is routed and streamed, and not signed off (README, section Open
-items). Figures come from run place-7 (``make ci`` from a clean tree) where a
-table names no other source, and from the routed layout after its ECO (eco-2,
-``runs/``) where it does. Pin positions and chain orders may still change until
-the hand-off views are built.
+The block is routed and not signed off (README, section Open items). The
+figures below are those of eco-2, the routed layout after its ECO, of its
+sign-off run signoff-6 and of run ir-1 on the same layout. Each table names the
+run or command behind its figures. A figure that depends on the layout stands
+in one table row only, so that it is refreshed from the final layout by editing
+that row.
 
 Outline and layers
 ==================
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 22 50 28
 
    * - item
      - value
+     - source
    * - die
-     - 1,909.44 x 1,281.42 um, rectangle, origin at the lower left corner
+     - 1,914.24 x 1,285.20 um, rectangle, origin at the lower left corner
+     - LEF ``SIZE``, make views on eco-2
    * - core
-     - 1,889.28 x 1,258.74 um, at 10.08 um and 11.34 um from the die edges
-   * - signal routing
-     - Metal2 to TopMetal1
-   * - supply pins
-     - TopMetal1
+     - 1,894.08 x 1,262.52 um, from (10.08, 11.34) to (1,904.16, 1,273.86) um
+     - eco-2 database
+   * - layers used
+     - Metal1 to TopMetal1. Signals are routed on Metal2 to TopMetal1, and the
+       supply pins are on TopMetal1.
+     - flow settings, routing check of signoff-6
    * - TopMetal2
-     - not used by the block, free for the chip grid and chip routing
+     - no shape of the block, free for the chip grid and chip routing
+     - signoff-6 (0 um of wire)
+   * - LEF obstructions
+     - the whole die on each of Metal1 to TopMetal1
+     - make views on eco-2
 
-The outline is fixed. The six SRAMs block Metal1 to Metal4 over their own area
-(specification, section Floorplan).
+The outline is fixed at RTL freeze (specification, section Outline). The chip
+can route over the block on TopMetal2 only.
 
 Pins
 ====
 
-Each interface lies in its own range on one edge. Signal pins on the north and
-south edges are on Metal2 and those on the west and east edges on Metal3. The
-pin placer chooses the order within a range, so the order of bits is not
-fixed, and the LEF of the hand-off is the reference for positions.
+Each interface has its own range on one edge (specification, section Pins).
+Signal pins on the north and south edges are on Metal2, those on the west and
+east edges on Metal3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 10 24 32
+   :widths: 44 12 12 12 20
 
    * - pins
+     - count
      - edge
      - layer
-     - allowed range (um)
-     - placed, place-7 (um)
+     - place
    * - ``clk``, ``rst_n``
+     - 2
      - south
      - Metal2
-     - x = 12.08 to 50.08
-     - ``clk`` at x = 48.48, ``rst_n`` at 49.44
+     - south-west corner
    * - ``scan_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 20
      - south
      - Metal2
-     - x = 1,064.24 to 1,104.56
-     - x = 1,065.12 to 1,104.48
-   * - ``s_axis_*`` (67 pins)
+     - between W2 and W3
+   * - ``s_axis_*``
+     - 67
      - west
      - Metal3
-     - y = 150.12 to 940.12
-     - y = 762.30 to 939.54
-   * - ``m_axis_*`` (67 pins)
+     - within the band
+   * - ``m_axis_*``
+     - 67
      - east
      - Metal3
-     - y = 150.12 to 940.12
-     - y = 150.78 to 926.10
-   * - ``ring_*`` (6 pins)
+     - within the band
+   * - ``ring_*``
+     - 6
      - north
      - Metal2
-     - x = 1,593.96 to 1,894.36
-     - x = 1,594.08 to 1,598.88
+     - east of I1
 
-The clock pin is at the south-west corner, where the chip's clock spine ends.
+The pin placer chooses the order within a range, so the bits of a bus are not
+in order. The LEF of the hand-off is the reference for positions. The table
+below is generated from it by ``scripts/pin_table.py`` (``make views-commit``)
+and is that of eco-2 until the views of the final layout are committed.
 
 .. include:: pins.rst
 
