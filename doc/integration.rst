@@ -99,32 +99,19 @@ and is that of eco-2 until the views of the final layout are committed.
 Power
 =====
 
-The block has one supply pair, VDD and VSS, at 1.08 V to 1.32 V over the
-corners. Its supply pins are vertical TopMetal1 straps, 4.0 um wide, over the
-full die height (y = 0 to 1,285.20 um), 25 of each net. VDD has one more pin
-shape, a TopMetal1 strap from y = 11.12 to 144.27 um at x = 1,093.58 um, in
-the channel between W2 and W3.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 44 40
-
-   * - net
-     - strap centres (um)
-     - pitch
-   * - VSS
-     - x = 23.68 + 75.6 n, n = 0 to 24
-     - 75.6 um, alternating with VDD every 37.8 um
-   * - VDD
-     - x = 61.48 + 75.6 n, n = 0 to 24
-     - 75.6 um
+The block has one supply pair, VDD and VSS, at 1.08 V (slow), 1.2 V (typical)
+and 1.32 V (fast). The SRAMs' VDD! and VDDARRAY! are joined to VDD and their
+VSS! to VSS inside the block, so the chip supplies no separate array rail. The
+supply pins are the block grid's vertical TopMetal1 straps, 4.0 um wide over the
+full die height, 25 of each net at 75.6 um pitch with VSS and VDD alternating
+every 37.8 um. VDD has one more pin shape in the channel between W2 and W3. The
+positions are in the supply table of section Pins.
 
 Chip grid
 ---------
 
 The block assumes a chip grid of horizontal TopMetal2 straps that repeats its
-own strap pattern turned by 90 degrees. Positions are in the block's frame,
-with the origin at the lower left corner of the die.
+own strap pattern turned by 90 degrees. Positions are in the block's frame.
 
 .. list-table::
    :header-rows: 1
@@ -145,56 +132,91 @@ with the origin at the lower left corner of the die.
    * - connection
      - TopVia2 at every crossing with a TopMetal1 strap of the same net
 
-TopMetal2 is the kit's horizontal layer, at right angles to the block's
-TopMetal1 straps. The pitch is that of the block's straps and of the stock
-grid of the flow platform for IHP SG13G2, so every block strap is fed every
-75.6 um along its length. The die height is exactly 17 pitches, so the pattern runs on across
-the north and south edges when the block's origin lies on the chip's 75.6 um
-grid. A 4.0 um strap matches the block's straps and takes 2 x 2 TopVia2 cuts
-at each crossing (0.9 um cuts at 1.96 um pitch inside 0.55 um of enclosure),
-where a 2.2 um strap takes one. The straps cover 10.6% of TopMetal2 over the
-block and leave the rest to chip routing. A sparser chip grid has not been
-analysed, and the drop below holds for this grid only.
+TopMetal2 is the kit's horizontal layer. The pitch is that of the block's
+straps and of the flow platform's stock grid, so every block strap is fed every
+75.6 um along its length. The die height is exactly 17 pitches, so the pattern
+runs on across the north and south edges when the block's origin lies on the
+chip's 75.6 um grid. A 4.0 um strap takes 2 x 2 TopVia2 cuts at each crossing
+(0.9 um cuts at 1.96 um pitch inside 0.55 um of enclosure), where a 2.2 um strap
+takes one. The straps cover 10.6% of TopMetal2 over the block.
 
 Static IR drop
 --------------
 
-Sign-off feeds each net at the points where these chip straps cross the
-block's pins, 427 on VDD and 425 on VSS, as ideal supplies on TopMetal1.
-``scripts/feed_points.py`` computes them from the routed DEF into the
-sign-off configuration. The load is the power of the workload run on the
-final netlist, 66.08 mW at the typical corner (1.2 V).
+The limit of 3% per rail is the block's share of the chip's budget
+(specification, section Power grid), and the chip grid's own drop adds to it.
+Sign-off fed each net as an ideal supply at the crossings of the chip grid above
+with the block's pins, and loaded the grid with the power of the workload below.
+``scripts/feed_points.py`` computes the crossings from the routed DEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 14 18 44
+   :widths: 9 11 11 11 13 45
 
    * - net
+     - feed points
      - worst drop
      - of 1.2 V
-     - of the 3% limit
+     - of the 3% share
      - place
    * - VDD
+     - 427
      - 1.12 mV
      - 0.094%
      - 3.1%
-     - input-stream hold cells west of the first VDD strap, x = 12 to
-       25 um, y = 930 um, below W0
+     - input-stream hold cells west of the first VDD strap, x = 12 to 25 um,
+       y = 930 um, below W0
    * - VSS
+     - 425
      - 1.20 mV
      - 0.100%
      - 3.3%
-     - clock buffers of the north-west quadrant, x = 372 to 426 um,
-       y = 949 um, along the pin edge of W0
+     - clock buffers of the north-west quadrant, x = 372 to 426 um, y = 949 um,
+       along the pin edge of W0
 
-The figures come from run ir-1 (``signoff run --only power,ir`` on the layout
-of eco-2). Fed over the whole length of every strap (signoff-6), the drop is
-1.11 mV on VDD and 1.19 mV on VSS, so the feed points add about 0.01 mV. The
-drop is set by the Metal1 rails, which carry a cell's current along half a
-strap pitch (37.8 um) to the nearest via stack under a strap, and up to 51 um
-west of the first VDD strap. The block thus uses about a thirtieth of
-its 3% share of the rail, and the chip grid's own drop adds to it. Against the
-slow corner's 1.08 V, the same 1.20 mV would be 0.11%.
+The figures come from run ir-1 (``signoff run --only power,ir`` on eco-2). The
+Metal1 rails set the drop, because they carry each cell's current along up to
+half a strap pitch (37.8 um) to the nearest via stack under a strap, and up to
+51 um west of the first VDD strap.
+
+Workload power
+--------------
+
+Sign-off's power check simulates the testbench's workload run
+(``test=workload``, two rows, 59,056 ``clk`` cycles with ``clk`` at 6.99 ns and
+``ring_clk`` at 50 ns) on the final netlist and reads its activity, annotated
+on every one of 175,314 pins, at the typical corner (1.2 V, 25 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - group
+     - power
+     - source
+   * - total
+     - 66.08 mW
+     - signoff-6
+   * - clock network, its buffers and clock gates
+     - 30.52 mW
+     - signoff-6
+   * - sequential
+     - 18.61 mW
+     - signoff-6
+   * - combinational
+     - 8.57 mW
+     - signoff-6
+   * - SRAMs
+     - 8.39 mW
+     - signoff-6
+   * - leakage, in the groups above
+     - 0.014 mW
+     - signoff-6
+
+The clock gates hold off 46.0% of the ``clk`` edges of the flops in this run
+(``scripts/clock_gating.py`` on signoff-6). The simulation has no cell delays,
+so glitch power is left out, and the output stream was never held long enough
+to raise the hold enable.
 
 Clocks
 ======
