@@ -223,31 +223,102 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 14 44
+   :widths: 14 26 16 16 28
 
    * - clock
+     - pin
      - func
      - shift
-     - uncertainty
-     - requirement at the pin
+     - tree
    * - ``clk``
-     - 6.99 ns
-     - 40 ns
-     - setup 210 ps, hold 50 ps
-     - insertion delay at most 2.7 ns and skew at most 0.6 ns over every sink,
-       the six A_CLK pins included
+     - south edge, at the south-west corner
+     - 6.99 ns (143 MHz)
+     - 40 ns (25 MHz)
+     - trunk from the corner to every sink, the six A_CLK pins included
    * - ``ring_clk``
-     - 50 ns
-     - 40 ns
-     - setup 210 ps, hold 50 ps
-     - asynchronous to ``clk``
+     - north edge, with the ring pins
+     - 50 ns (20 MHz)
+     - 40 ns (25 MHz)
+     - a small tree of its own
 
-Both clocks are driven by ``sg13g2_buf_4`` in the constraints. The block
-builds its own clock trees, so the chip sees one clock pin for each clock.
-With the designed trunk, insertion delay over every ``clk`` sink is 2.388 to
-2.714 ns at the slow corner (14 ps over the limit) and 1.172 to 1.484 ns at the
-fast corner, with a skew of 0.325 ns and 0.312 ns (route-10). The port budgets of every interface are given in
-the interface specification, section Ports, and hold in both modes.
+The two clocks are asynchronous, and every crossing between them is inside the
+block. The constraints give a setup uncertainty of 210 ps and a hold uncertainty
+of 50 ps, and drive both clock pins with ``sg13g2_buf_4``. The block has no
+clock output.
+
+Insertion delay
+---------------
+
+The chip's clock spine ends at the ``clk`` pin, and the chip balances its own
+sinks against the block's insertion delay. The requirement is at most 2.7 ns of
+insertion delay and 0.6 ns of skew over every ``clk`` sink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 14 14 16
+
+   * - ``clk``, corner
+     - earliest sink
+     - latest sink
+     - mean
+     - skew
+     - source
+   * - slow, 1.08 V, 125 C
+     - 2.231 ns
+     - 2.679 ns
+     - 2.415 ns
+     - 0.447 ns
+     - eco-2
+   * - fast, 1.32 V, -40 C
+     - 0.991 ns
+     - 1.204 ns
+     - 1.075 ns
+     - 0.212 ns
+     - eco-2
+
+The figures are the late arrivals of the rising edge at each sink, from
+``make check-clock-tree`` on eco-2 with sign-off's extraction at each corner.
+They carry the constraints' 5% late derate and the ``sg13g2_buf_4`` at the pin,
+so they read 5% above the mean arrival of the next table.
+
+Every port budget counts from its clock's mean arrival at the block's
+registers, taken midway between early and late arrival and without the SRAMs.
+The hand-off constraints name the register nearest that mean as the reference
+pin of each budget. A chip register that talks to the block should therefore be
+clocked at that arrival, and the budgets of the interface specification,
+section Ports, then apply as stated. Sign-off also holds the clock at every port
+register within 0.5 ns of the mean for ``clk`` and 1.5 ns for ``ring_clk`` in
+``func`` (port skew). Its constraint and port-skew checks pass in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 22 18
+
+   * - clock
+     - corner
+     - mean arrival at the registers
+     - port registers off the mean, at most
+     - source
+   * - ``clk``
+     - slow, 1.08 V, 125 C
+     - 2.300 ns
+     - 0.234 ns
+     - signoff-6
+   * - ``clk``
+     - fast, 1.32 V, -40 C
+     - 1.024 ns
+     - 0.108 ns
+     - signoff-6
+   * - ``ring_clk``
+     - slow, 1.08 V, 125 C
+     - 0.520 ns
+     - 0.012 ns
+     - signoff-6
+   * - ``ring_clk``
+     - fast, 1.32 V, -40 C
+     - 0.217 ns
+     - 0.010 ns
+     - signoff-6
 
 Resets
 ======
