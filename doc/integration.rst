@@ -323,83 +323,144 @@ register within 0.5 ns of the mean for ``clk`` and 1.5 ns for ``ring_clk`` in
 Resets
 ======
 
-Both resets are active low, assert asynchronously and release through a
-two-flop synchronizer inside the block. The chip needs no synchronizer of its
-own, and the pins are bounded by ``set_max_delay`` of one functional period of
-their clock (6.99 ns and 50 ns).
+Both resets are active low. Each asserts asynchronously, so its domain is in
+reset as soon as the pin falls, and releases through its own two-flop
+``sws_reset_sync``, so the domain leaves reset at the second edge of its clock
+after the pin rises. The chip needs no synchronizer of its own. Inside the
+block each pin is bounded by ``set_max_delay`` of one period of its clock (6.99
+ns and 50 ns in ``func``, 40 ns in ``shift``), and removal is not checked from
+the pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 16 14 26 44
 
    * - reset
+     - pin
      - minimum low time
-     - note
+     - clears
    * - ``rst_n``
-     - 4 ``clk`` cycles, clock running
-     - the ring keeps its settings
+     - south edge, beside ``clk``
+     - 4 ``clk`` cycles (27.96 ns at 143 MHz), ``clk`` running
+     - the ``clk`` domain. The ring keeps its settings.
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles, clock running
-     - the core keeps its frames and results, and the next row waits while
-       the ring is in reset
+     - north edge
+     - 4 ``ring_clk`` cycles (200 ns at 20 MHz), ``ring_clk`` running
+     - the ring. The core keeps its frames and results, and the next row waits
+       while the ring is in reset.
 
-The reasons for these lengths and what each reset clears are given in the
-specification, section Resets. Under ``scan_mode`` each reset pin drives its
-registers directly, so both resets must be held high while chains shift.
+Each length covers the two flops of the domain's reset synchronizer and the two
+of the handshake synchronizer that it clears, and gives every SRAM a clock edge
+with A_MEN low (specification, section Resets). The two resets need no order
+between them. Either can be asserted alone at any time, and both can be
+released in either order. The clocks must run through the low time, and
+``scan_mode`` and ``scan_en`` must be low when a reset is released, because
+under ``scan_mode`` each reset pin drives its registers directly and bypasses
+the synchronizer. The synchronizers are scan flops and shift with the chains,
+so after any scan operation both resets must be applied in ``func`` before
+functional use. What is seen at the ports around each reset is given in the
+interface specification, section Resets at the ports.
 
 Register ring
 =============
 
-The block is one segment of the chip's register ring on ``ring_clk``. From
-``ring_sdi`` to ``ring_sdo`` the segment is 23 flops long while ``ring_shift``
-is high and ``ring_update`` low (22 in the shift register and the output
-register). A host that writes or reads segments further down the chain must
-count 23 for this one. The 22 settings bits and their read-back are given in
-the interface specification, section Register ring.
+The block is one segment of the chip's register ring. Its six pins are on the
+north edge. ``ring_shift``, ``ring_update`` and ``ring_sdi`` are sampled at the
+rising edge of ``ring_clk``, and ``ring_sdo`` is a register. The chip's wiring
+and the neighbouring segments may take 22.5 ns of the 50 ns ring period on each
+ring input and on ``ring_sdo``, counted from ``ring_clk``'s mean arrival at the
+block's registers, with a minimum of 0 ns for hold. From ``ring_sdi`` to ``ring_sdo`` the
+segment is 23 flops long while ``ring_shift`` is high and ``ring_update`` low
+(22 in the shift register and the output register), so a host that writes or
+reads segments further down the chain counts 23 for this one. The 22 settings
+bits and the write and read sequences are given in the interface specification,
+section Register ring.
+
+The settings reach the core through a four-phase handshake inside the block,
+which the chip does not see. The core's request passes a two-flop ``sws_sync``
+on ``ring_clk`` and the ring's acknowledge a two-flop ``sws_sync`` on ``clk``,
+and the 22 bits cross in a snapshot register that is stable whenever the core
+loads it. The constraints bound these crossings to 6.99 ns of wire and cell delay
+in each direction, without a hold check. The core runs one handshake before
+every row, and it takes at most 4 ``ring_clk`` periods and 4 ``clk`` cycles
+(specification, section Settings handshake). Rows start only while
+``ring_clk`` runs and ``ring_rst_n`` is high, and a slower ``ring_clk``
+lengthens every row by its longer handshake.
 
 Scan
 ====
 
 Every flop is a scan flop, and every clock gate is opened by ``scan_en``. The
-``shift`` mode sets ``scan_mode`` and ``scan_en`` high with both clocks at
-40 ns. Only the ``func`` and ``shift`` modes are constrained, so a capture
-cycle with ``scan_mode`` high is not timed.
+mode pins are static in each mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 16 36
+   :widths: 14 14 14 58
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - timing
+   * - ``func``
+     - 0
+     - 0
+     - constrained, ``flow/sws_func.sdc``
+   * - capture
+     - 1
+     - 0
+     - not constrained
+   * - ``shift``
+     - 1
+     - 1
+     - constrained, ``flow/sws_shift.sdc``, both clocks at 40 ns
+
+In ``shift`` the scan inputs and outputs have a budget of a quarter of the
+period (10 ns), counted on ``clk`` for chains 0 to 7 and on ``ring_clk`` for
+chain 8. Both reset pins must be held high while the chains shift, because under
+``scan_mode`` a low reset pin clears the flops directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 22 14 16
 
    * - chain
      - clock
      - in
      - out
-     - flops, place-7
+     - flops
+     - source
    * - 0
      - ``clk``
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 579
+     - 590
+     - eco-2
    * - 1 to 7
      - ``clk``
      - ``scan_in[1]`` to ``scan_in[7]``
      - ``scan_out[1]`` to ``scan_out[7]``
-     - 583 each
+     - 592 each
+     - eco-2
    * - 8
      - ``ring_clk``
      - ``scan_in[8]``
      - ``scan_out[8]``
      - 73
+     - eco-2
    * - all
      -
      -
      -
-     - 4,733
+     - 4,807
+     - eco-2
 
-The lengths and the order come from ``make check-floorplan`` on place-7. The
-chains are stitched by location after global placement, so the order changes
-with every placement, and the scan-inserted netlist of the hand-off is the
-reference for test patterns. No chain crosses a clock, no lockup latch is used
-and no chain ends on the first stage of a synchronizer.
+The lengths are counted on the eco-2 database by ``scripts/scan_shift.tcl``,
+the chain tracer of ``make check-scan``, whose shift simulation passes on all
+nine chains of that netlist. No chain inverts between its input and its output,
+no chain crosses a clock, no lockup latch is used and no chain ends on the first
+stage of a synchronizer. The chains are stitched by location after global
+placement, so the order changes with every placement, and the scan-inserted
+netlist of the hand-off is the reference for test patterns.
 
 Timing as placed
 ================
