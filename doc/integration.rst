@@ -462,8 +462,8 @@ stage of a synchronizer. The chains are stitched by location after global
 placement, so the order changes with every placement, and the scan-inserted
 netlist of the hand-off is the reference for test patterns.
 
-Timing as placed
-================
+Timing
+======
 
 .. list-table::
    :header-rows: 1
@@ -472,12 +472,12 @@ Timing as placed
    * - figure
      - value
      - source
-   * - setup WNS, slow corner, extracted, func
-     - -0.234 ns (13 endpoints, open)
-     - signoff-6 (eco-2)
+   * - setup WNS, slow corner, ``func``
+     - -0.234 ns on 13 endpoints
+     - signoff-6
    * - hold WNS, slow and fast corners, both modes
      - 0.088 ns and 0.027 ns
-     - signoff-6 (eco-2)
+     - signoff-6
    * - hold-enable path, setup and hold slack
      - 0.746 ns and 0.630 ns
      - eco-2, make check-critical-paths
@@ -487,75 +487,141 @@ Timing as placed
    * - reference-sample path, setup and hold slack
      - 4.768 ns and 0.229 ns
      - eco-2, make check-critical-paths
-   * - power of the workload run
-     - 66.08 mW
-     - signoff-6
-   * - static IR drop at the chip grid's feed points
-     - 0.094% (VDD), 0.100% (VSS)
-     - ir-1
 
-The three named paths close as single-cycle paths with no exception.
+Sign-off times both modes at the slow and fast corners with its own extraction
+and the constraints' 5% derates. The three named paths close as single-cycle
+paths with no exception.
 
 Views
 =====
 
+``make views`` builds every view in ``build/views`` from the final database of
+the flow variant ``eco`` and from sign-off's own extraction of it
+(``signoff run --only parasitics``). ``make signoff`` builds them ahead of the
+sign-off run.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 30
+   :widths: 26 34 40
 
    * - view
-     - source
-     - status
+     - file
+     - made by
    * - GDS
-     - ``make eco``, ``6_final.gds`` of the flow variant ``eco``
-     - built, not signed off
+     - ``sws.gds``
+     - copy of the variant's ``6_final.gds``
    * - LEF abstract
-     - no Makefile target yet
-     - not yet built
-   * - Liberty, slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-     - no Makefile target yet
-     - not yet built
+     - ``sws.lef``
+     - ``flow/abstract.tcl``, ``write_abstract_lef -bloat_occupied_layers``
+   * - Liberty, ``func`` and ``shift`` at slow (1.08 V, 125 C) and fast
+       (1.32 V, -40 C)
+     - ``sws_func_slow_1p08V_125C.lib`` and the three like it
+     - ``flow/timing_model.tcl``, ``write_timing_model`` with propagated
+       clocks, one session for each mode and corner with that corner's
+       extraction
    * - scan-inserted netlist
-     - routed database
-     - built, ``6_final.v`` of the variant ``eco``
-   * - SPEF
-     - routed database
-     - built by the flow's extraction, ``6_final.spef`` of the variant ``eco``;
-       sign-off extracts its own
+     - ``sws.v``
+     - copy of the variant's ``6_final.v``
+   * - SPEF, maximum and minimum RC
+     - ``sws_max_rc.spef``, ``sws_min_rc.spef``
+     - sign-off's extraction at the slow and at the fast corner
    * - SDC, ``func`` and ``shift``
-     - ``flow/sws_func.sdc`` and ``flow/sws_shift.sdc``, both reading
-       ``flow/sws_interfaces.sdc``
-     - written, pass the early constraint checks of ``make early``
+     - ``sws_func.sdc``, ``sws_shift.sdc``
+     - ``flow/handoff_sdc.tcl``, the mode's constraints with every budget's
+       reference register resolved at the slow corner
 
-LEF and Liberty views have no Makefile target yet. The SDC files read one procedure from the
-sign-off installation (``at_mean_arrival``), so the SDC of the hand-off must be
-written out without it.
+``make check-views`` compares the LEF's size, pins, edges, layers and
+obstructions with the database, and each Liberty view's setup, hold,
+clock-to-output and clock-tree arcs with the block timed in its mode at its
+corner, within 10 ps. ``make check-views-selftest`` must see it fail on a pin
+moved to another edge and on a setup arc shifted by 0.1 ns. ``make
+views-commit`` copies the LEF and Liberty views into ``views/`` and regenerates
+the pin table of section Pins. They are committed once the final layout exists.
+
+Limits of the views
+-------------------
+
+``write_timing_model`` leaves out the constraints' 5% OCV derates. Timed with
+them, the block's inputs need more setup and hold than the Liberty views state,
+by up to the margins below. The chip must apply its own derates and keep these
+margins at the block's inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - corner
+     - setup
+     - hold
+     - source
+   * - slow, 1.08 V, 125 C
+     - 311 ps
+     - 188 ps
+     - make check-views on eco-2's views
+   * - fast, 1.32 V, -40 C
+     - 126 ps
+     - 79 ps
+     - make check-views on eco-2's views
+
+The models are written from constraints that drive each data input with
+``sg13g2_buf_2``, and that cell stays in them. A chip timer that times its own
+driver as well counts a driver twice, about 30 ps (estimated, not measured). The
+clock pins have no driving cell in the models.
+
+The arcs include the block's clock tree from the clock pins, which the models
+also carry as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The chip
+must time the views with propagated clocks.
+
+The abstract's obstructions cover the whole die on Metal1 to TopMetal1, and the
+LEF carries no antenna data.
+
+The fast views time the SRAMs with the kit's 1.32 V, -55 C library, the only
+fast SRAM corner of the flow platform.
+
+Not checked
+===========
+
+- DRC ran the kit's main deck. The extra rules were left out, because they did
+  not finish in an hour on one core (signoff-6).
+- A chip grid sparser than the one assumed in section Chip grid has not been
+  analysed. The IR drop was computed at the typical corner, with ideal supplies
+  at the crossings, so the chip grid's own drop and the TopVia2 resistance are
+  left out, and no dynamic drop was computed.
+- The power was computed at the typical corner only, without glitch power.
+- Flat timing of the block with the chip has not been run. The block is timed
+  alone against its port budgets.
+- The capture mode is not timed.
+- The LEF has no antenna data, so the chip router cannot check antennas at the
+  block's pins. The block's own antenna check passes (signoff-6).
+- The hand-off SDC resolves each budget's reference register at the slow corner.
+  At the fast corner sign-off picks another register (signoff-6), and the
+  difference between their arrivals has not been measured.
+- The abstract has not yet been read by a chip-level placer or router.
 
 Open items
 ==========
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 28 72
 
    * - item
      - state
    * - setup after the ECO
-     - -0.234 ns on 13 endpoints (eco-2), butterfly outputs to W0 write
-       registers
+     - -0.234 ns on 13 endpoints (signoff-6), butterfly outputs to W0 write
+       registers. The block is not signed off.
    * - clock insertion delay
-     - 2.714 ns at slow, 14 ps over the limit; skew 0.325 ns
+     - 2.679 ns at slow on eco-2 with sign-off's extraction, 21 ps inside the
+       limit (section Clocks). The flow's own extraction of route-10 gave
+       2.714 ns. The margin is to be confirmed on the final layout.
    * - power grid
      - The Metal5 stripes over the logic of the reviewed grid are not built
-       (PDN-0179), so the rails reach TopMetal1 only through the via stacks
-       under the straps, and the rails set the drop (0.100% at the chip grid's
-       feed points, ir-1). A chip grid sparser than the one assumed has not
-       been analysed.
-   * - pin order and chain order
-     - set by the placer, fixed only by the hand-off LEF and netlist
-   * - hand-off views
-     - no Makefile target yet for LEF and Liberty; GDS, netlist and SPEF are
-       the results of the flow variant ``eco``
-   * - sign-off
-     - every check has run (signoff-6); all pass but setup. The block is not
-       signed off.
+       (PDN-0179), so the Metal1 rails reach TopMetal1 only through the via
+       stacks under the straps and set the drop.
+   * - pins, chains and views
+     - ``make views`` and ``make check-views`` exist. The pin table and the
+       chain lengths are eco-2's, and the LEF and Liberty views are committed
+       with the final layout, whose placer fixes the pin and chain order.
+   * - chip-level checks
+     - flat timing with the chip, a sparser chip grid and the abstract in the
+       chip's router, as listed in section Not checked
