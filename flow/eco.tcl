@@ -84,8 +84,15 @@ set_max_transition $::flow_max_transition [current_design]
 set slow_clock_pins [llength [lsearch -all -inline -not [lmap pin [all_registers -clock_pins] {
   expr {[get_property $pin slew_max] > $clock_slew_limit}
 }] 0]]
+set wide_clock_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [lsearch -all [lmap term [$net getITerms] {$term isInputSignal}] 1]] > 8} {
+    incr wide_clock_nets
+  }
+}
+puts "eco kit limits: slew_violations $kit_slew_violations clock_nets_over_fanout $wide_clock_nets"
 if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $kit_slew_violations == 0
-    && [sta::max_capacitance_violation_count] == 0 && $slow_clock_pins == 0} {
+    && [sta::max_capacitance_violation_count] == 0 && $slow_clock_pins == 0 && $wide_clock_nets == 0} {
   puts "eco converged: nothing to mend"
   set marker [open $results/converged w]
   close $marker

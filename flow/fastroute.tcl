@@ -9,8 +9,9 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
-# Metal5 keeps more of its tracks, because the input-bank channel overflowed on it at 0.15.
-set_global_routing_layer_adjustment Metal5 0.10
+# Metal5 keeps all its tracks. It is the only horizontal layer open to the clock nets, and the
+# channel between the W1 and I1 rows overflowed on it by nine cells at 0.10 (route-15).
+set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.15
 
 # repair after global routing
