@@ -106,10 +106,6 @@ set dbu [$block getDbUnitsPerMicron]
 set places_before [cell_places $block]
 set pins_before [net_pins $block]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-# In a fresh session the incremental router takes each net's route from the database's guides,
-# and rebuffering stopped with RSZ-0074 on a net whose guides reached one of its three pin cells.
-# A full global route first gives every net a whole tree, in 15 s.
-global_route
 global_route -start_incremental
 
 # load and slew, with margins for the nets that are rerouted without extracted parasitics
@@ -201,7 +197,13 @@ foreach net [$block getNets] {
 
 # setup at slow, hold at fast
 # Margins cover the rerouted nets, which this session sees only as global routes.
-repair_timing -setup -setup_margin 0.1 -match_cell_footprint -verbose
+# Rebuffering builds its trees from the global routes, which this session takes from the
+# database's guides. On eco-2 every such try failed on nets with extracted parasitics (RSZ-0075),
+# and one stopped the second round, where a net's guides formed no tree (RSZ-0074). A full global
+# route first mended that, but left the detailed router with 30 to 60 markers after 20 passes
+# (eco-3), so setup repair here does without rebuffering, as at global route, and long nets
+# get their buffers above.
+repair_timing -setup -setup_margin 0.1 -sequence $::env(SETUP_MOVE_SEQUENCE) -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.08 -match_cell_footprint -verbose
 timing_summary "after repair, before routing" $clock_slew_limit
 report_check_types -max_capacitance -max_slew -violators -corner slow

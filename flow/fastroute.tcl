@@ -1,17 +1,16 @@
 # routing layers
-# TopMetal2 belongs to the chip grid, so signals and clocks stop at TopMetal1. Clock nets start
-# at Metal4, whose resistance is a quarter of Metal2's, because the spread's long nets lost up
-# to 0.2 ns in their wires on route-13.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+# TopMetal2 belongs to the chip grid, so signals and clocks stop at TopMetal1. Clock nets held to
+# Metal4 and above left the detailed router with 172 markers on Metal4 to TopMetal1 after 13
+# passes (route-16), so they take every layer, as signals do.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Metal2 and Metal3 are derated hard, because the detailed router spends most of its time where
 # global routing crowds them, and the upper layers still carry the long nets.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
-# Metal5 keeps all its tracks. It is the only horizontal layer open to the clock nets, and the
-# channel between the W1 and I1 rows overflowed on it by nine cells at 0.10 (route-15).
-set_global_routing_layer_adjustment Metal5 0.0
+# Metal5 keeps more of its tracks, because the input-bank channel overflowed on it at 0.15.
+set_global_routing_layer_adjustment Metal5 0.10
 set_global_routing_layer_adjustment TopMetal1 0.15
 
 # repair after global routing
