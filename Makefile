@@ -164,10 +164,11 @@ SIGNOFF_CHECKS ?=
 signoff-checks: eco $(SIGNOFF_CHECKS)
 
 # every stage from a clean tree and the hand-off views, then every check of the sign-off command on
-# the ECO's layout and the project's own checks
+# the ECO's layout and the project's own checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: clean
 	$(MAKE) --no-print-directory eco views
-	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) -j $(NUM_CORES) --out build/signoff/sws; status=$$?; \
+	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/sws; status=$$?; \
 		$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
 
 # sign-off's constraint checks on the placed database

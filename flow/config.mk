@@ -46,8 +46,11 @@ export LAYER_PARASITICS_FILE = flow/set_rc.tcl
 # placement
 export PLACE_DENSITY = 0.60
 # Timing-driven placement left 0.026 ns of setup to repair at global route where the
-# wirelength-driven one left 0.203 ns, for 5.5% more wire (grt-14 against route-13).
-export GPL_TIMING_DRIVEN = 1
+# wirelength-driven one left 0.203 ns, for 5.5% more wire (grt-14 against route-13). Its layouts
+# then kept 172 to 184 markers on Metal4 to TopMetal1 in detailed routing (route-16, route-18),
+# while the wirelength-driven ones routed clean in eight passes and met setup at sign-off's
+# extraction (route-13, route-19).
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/pre_detail_place.tcl
 export PRE_IO_PLACEMENT_TCL = flow/io_constraints.tcl
