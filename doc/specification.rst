@@ -1064,12 +1064,23 @@ Clock tree
 ==========
 
 The clock enters at the south-west corner. ``flow/clock_trunk.tcl`` builds a trunk
-of five ``sg13g2_buf_16`` about 450 um apart to the centre of the band, a spread
-to a west and an east node and from each to two quadrant nodes, with taps for
+of five ``sg13g2_buf_16`` about 450 um apart to the centre of the band. From the
+centre the spread goes to a west and an east half, each with a north and a south
+buffer side by side, and from each of these to a quadrant node, with taps for
 each half of each SRAM row, for the ungated registers of each quadrant and for
-groups of up to seven clock gates. The tree builder makes the trees below the
-gates and the taps, and a chain of ``sg13g2_buf_16`` at each branch entry
-balances the middles of all branches (``runs/clock-tree.rst``).
+groups of up to seven clock gates. Gates whose domain is deep are fed straight
+from the nearest early node that has room under the fanout limit of eight. The
+tree builder makes the trees below the gates and the taps, and a chain of
+``sg13g2_buf_16`` at each branch entry balances the middles of all branches
+(``runs/clock-tree.rst``, ``runs/closure.rst``).
+
+The limits of 2.7 ns of insertion delay and 0.6 ns of skew hold over every
+``clk`` sink, the six A_CLK pins included, at both corners. They are measured
+on the routed layout with its extraction at each corner and with the 5% late
+derate of the constraints, as the chip will see the block
+(``make check-clock-tree``). The target is 2.55 ns at the slow corner, one stage
+of the spread (0.15 ns) under the limit, so that an ECO that splits a loaded
+node or buffers a clock pin keeps the limit.
 
 .. list-table::
    :header-rows: 1
@@ -1078,18 +1089,22 @@ balances the middles of all branches (``runs/clock-tree.rst``).
    * - quantity
      - target
      - limit
-     - route-10, slow (fast)
+     - route-19, slow (fast)
    * - insertion delay over every ``clk`` sink
-     - 2.4 ns
+     - 2.55 ns
      - 2.7 ns
-     - 2.388 to 2.714 ns (1.172 to 1.484 ns)
+     - 2.186 to 2.780 ns (0.988 to 1.315 ns)
    * - skew over every ``clk`` sink
      - 0.45 ns
      - 0.6 ns
-     - 0.325 ns (0.312 ns)
+     - 0.594 ns (0.327 ns)
 
-The insertion delay misses its limit by 14 ps, set by the trees below the
-gates of the wide strip domains.
+The insertion delay misses its limit by 80 ps at the slow corner, set by the
+access registers of W0 at the far end of the north-west SRAM row. Three
+reworks of the spread were measured (``runs/closure.rst``, section Clock tree).
+Routing the clock nets from Metal4 up, where the wire resistance is a quarter
+of Metal2's, gave 2.625 ns after global route, but the detailed router did not
+finish those layouts clean, so the clock nets take every layer.
 
 The six A_CLK pins are sinks like any other and get no planned lead. The read
 path has about 0.85 ns of slack with the read register at the pins, and a lead

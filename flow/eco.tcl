@@ -203,8 +203,15 @@ foreach net [$block getNets] {
 # route first mended that, but left the detailed router with 30 to 60 markers after 20 passes
 # (eco-3), so setup repair here does without rebuffering, as at global route, and long nets
 # get their buffers above.
-repair_timing -setup -setup_margin 0.1 -sequence $::env(SETUP_MOVE_SEQUENCE) -match_cell_footprint -verbose
-repair_timing -hold -hold_margin 0.08 -match_cell_footprint -verbose
+# Timing is repaired only where it misses. A round of route-19 that had only one SRAM output's
+# load to mend resized 32 cells to reach these margins, and the detailed router left 27 markers
+# over W1 on the 166 nets it rerouted (eco-5).
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0.1 -sequence $::env(SETUP_MOVE_SEQUENCE) -match_cell_footprint -verbose
+}
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 0.08 -match_cell_footprint -verbose
+}
 timing_summary "after repair, before routing" $clock_slew_limit
 report_check_types -max_capacitance -max_slew -violators -corner slow
 
