@@ -169,7 +169,7 @@ SIGNOFF_ARGS ?=
 signoff: clean
 	$(MAKE) --no-print-directory eco views
 	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/sws; status=$$?; \
-		$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
+		$(MAKE) --no-print-directory -k signoff-checks || status=1; exit $$status
 
 # sign-off's constraint checks on the placed database
 early: place

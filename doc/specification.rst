@@ -1158,6 +1158,35 @@ TopMetal1 straps, with the chip grid that the integration notes state (section
 Chip grid). It is 1.20 mV on VSS and 1.12 mV on VDD at the typical corner,
 0.100% of its 1.2 V (ir-1).
 
+Timing closure
+==============
+
+Sign-off extracts the routed layout with the kit's OpenRCX rules and the
+technology LEF's cut resistances, and scales the capacitance by 1.12 at the slow
+corner and by 0.88 at the fast one. The flow estimates wires in the same way at
+every stage (``flow/set_rc.tcl``), and its final report reads its own extraction
+with the same scaling for each corner (``flow/final_corners.tcl``). The flow's
+final setup and hold slack must lie within 10 ps of sign-off's at each corner.
+On route-13 and route-19 they agree exactly (``runs/correlation.rst``,
+``runs/closure.rst``).
+
+The kit allows transitions of 2.5 ns, about a third of the period. The flow
+holds every pin to 1.0 ns (``flow/sws_flow.sdc``), because single-drive gates of
+the bank-select multiplexer carried 100 to 120 fF at up to 2 ns of slew on
+route-10 and set the worst paths. Sign-off keeps the kit's limit.
+
+A write into a bank is a register-to-register transfer from the band to the
+SRAM row in one cycle. On route-13 the worst such path has 0.103 ns of setup
+slack (W0), so the bank schedule keeps its read-to-write-back latency of 7
+cycles and the spare eighth cycle is not used.
+
+Placement is wirelength-driven. Timing-driven placement gave better setup
+after global route, but its layouts did not route clean (route-16, route-18).
+An ECO round repairs timing only where it misses, and ends the loop when sign-off's
+extraction shows setup and hold met at both corners, no pin over the kit's
+transition or capacitance limits, no clock pin over 170 ps and no clock net over
+eight loads (``make eco``).
+
 Verification
 ============
 

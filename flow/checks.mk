@@ -8,8 +8,6 @@ LATEST_DB := $(lastword $(wildcard $(CHECK_RESULTS)/3_place.odb $(CHECK_RESULTS)
 PATHS_DB ?= $(LATEST_DB)
 SCAN_DB ?= $(LATEST_DB)
 BREAKDOWN_DB ?= $(LATEST_DB)
-# extracted parasitics only go with the final database, estimates otherwise
-CHECK_SPEF ?= $(if $(filter %6_final.odb,$(PATHS_DB)),$(wildcard $(dir $(PATHS_DB))6_final.spef))
 OPENROAD_CHECK = openroad -no_init -exit -threads 4
 
 .PHONY: check-scan check-scan-selftest check-four-state check-four-state-selftest check-clock-tree \
@@ -69,13 +67,16 @@ check-clock-tree-selftest:
 	fi
 	@echo "clock_tree.tcl failed as it should:"; grep '^FAIL' $(CHECKS)/clock_tree_bad.log
 
-# hold enable, twiddle and reference sample, setup at slow and hold at fast
+# hold enable, twiddle and reference sample: setup and hold at both corners in both modes, on the
+# final layout with its extraction at each corner, or estimated on an earlier database
 check-critical-paths:
 	@test -n "$(PATHS_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
-	@status=0; for corner in slow fast; do \
-		PATHS_DB=$(PATHS_DB) PATHS_CORNER=$$corner PATHS_SPEF=$(CHECK_SPEF) $(OPENROAD_CHECK) scripts/critical_paths.tcl \
-			|| status=1; \
-	done; exit $$status
+	@status=0; for mode in func shift; do for corner in slow fast; do for check in setup hold; do \
+		spef=$(dir $(PATHS_DB))6_final_$$corner.spef; test -f $$spef || spef=; \
+		echo "mode $$mode"; \
+		PATHS_DB=$(PATHS_DB) PATHS_CORNER=$$corner PATHS_CHECK=$$check PATHS_SDC=flow/sws_$$mode.sdc PATHS_SPEF=$$spef \
+			$(OPENROAD_CHECK) scripts/critical_paths.tcl || status=1; \
+	done; done; done; exit $$status
 
 # A two-cycle setup path from the hold register must fail at each corner. Its hold check moves
 # to the launch edge's next cycle as well, so the fast corner sees it too.
@@ -85,7 +86,8 @@ check-critical-paths-selftest:
 	cp $(basename $(PATHS_DB)).sdc $(CHECKS)/multicycle.sdc
 	echo 'set_multicycle_path 2 -setup -from [get_cells {u_sequencer.hold*}]' >> $(CHECKS)/multicycle.sdc
 	@for corner in slow fast; do \
-		if PATHS_DB=$(PATHS_DB) PATHS_CORNER=$$corner PATHS_SDC=$(CHECKS)/multicycle.sdc PATHS_SPEF=$(CHECK_SPEF) \
+		spef=$(dir $(PATHS_DB))6_final_$$corner.spef; test -f $$spef || spef=; \
+		if PATHS_DB=$(PATHS_DB) PATHS_CORNER=$$corner PATHS_SDC=$(CHECKS)/multicycle.sdc PATHS_SPEF=$$spef \
 			$(OPENROAD_CHECK) scripts/critical_paths.tcl > $(CHECKS)/critical_paths_bad.log 2>&1; then \
 			echo "critical_paths.tcl passed a multicycle path at the $$corner corner"; exit 1; \
 		fi; \

@@ -308,6 +308,123 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      -
      -
      - ir-1.rst
+   * - route-13
+     - make signoff at f9700e0: per-corner wire estimates, 1.0 ns transition target, ECO rounds; the ECO's first round found nothing to mend
+     - +0.056
+     - 0.000
+     - 0.077 (fast)
+     - 0
+     - 0
+     - 902,194
+     - closure.rst, correlation.rst
+   * - signoff-7
+     - sign-off of route-13: fails clock fanout (clk_east, clk_west at nine), the stale setup row, rtl (81 registers after setup and hold repair) and record
+     - +0.056
+     - 0.000
+     - 0.077 (fast)
+     - 
+     - 0 (main deck)
+     - 902,194
+     - closure.rst
+   * - grt-14
+     - route-13's floorplan with timing-driven placement, stopped after global route
+     - -0.026 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - closure.rst
+   * - cts-5
+     - route-13's placement, deep gates fed from nodes with room
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure.rst
+   * - cts-6
+     - route-13's placement, split spread, clock nets from Metal4 up, stopped after global route
+     - -0.206 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - closure.rst
+   * - route-15
+     - make signoff at 4f2337e: timing-driven placement, split spread, clock nets from Metal4 up; stopped at global route, GRT-0116
+     - 
+     - 
+     - 
+     - 9 (Metal5)
+     - 
+     - 
+     - closure.rst
+   * - route-16
+     - route-15 from its tree with Metal5 at full capacity; stopped in detailed route
+     - -0.155 (global route)
+     - 
+     - 
+     - 0
+     - 172 after 13 passes
+     - 
+     - closure.rst
+   * - route-17
+     - make signoff at 22f9535, the settings of route-16; stopped at global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure.rst
+   * - route-18
+     - make signoff at 315dfe1: timing-driven placement, split spread, clock nets on every layer; stopped in detailed route
+     - +0.019 (global route)
+     - 
+     - 
+     - 0
+     - 175 after 10 passes
+     - 
+     - closure.rst
+   * - route-19
+     - as route-18 with wirelength-driven placement
+     - +0.056
+     - 0.000
+     - 0.063 (fast)
+     - 0
+     - 0
+     - 
+     - closure.rst
+   * - eco-3
+     - ECO on route-13 with a full global route ahead of the incremental one; stopped
+     - 
+     - 
+     - 
+     - 
+     - 30 to 61 after 20 passes
+     - 
+     - closure.rst
+   * - eco-4
+     - ECO on route-13 without rebuffering, clock nets held to Metal4 and above; stopped
+     - +0.021 (before routing)
+     - 
+     - 0.086
+     - 
+     - 5 after 20 passes
+     - 
+     - closure.rst
+   * - eco-5
+     - route-19's first ECO round: one SRAM output over its load limit, timing repaired to its margins; stopped
+     - +0.102 (before routing)
+     - 
+     - 0.081
+     - 
+     - 27 after 20 passes
+     - 
+     - closure.rst
 
 .. image:: route.png
 

@@ -101,7 +101,42 @@ stops after global route.
      - 3.86
      - 4.07
 
-Timing-driven placement was kept for the later runs.
+Timing-driven placement did not hold up in detailed routing. Route-16 and route-18, both
+placed timing-driven, kept 172 and 175 markers on Metal4, Metal5 and TopMetal1 after 13 and 10
+of the router's 20 passes and were stopped, while route-13 and route-19, placed
+wirelength-driven, were clean after five and eight passes. Route-18 routes its clock nets on
+every layer, as route-13 does, so the markers come with the placement and not with the clock
+layers. ``GPL_TIMING_DRIVEN`` stays 0, and route-19 meets setup at sign-off's extraction
+without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement
+     - clock layers
+     - setup at global route, after repair (ns)
+     - detailed route
+   * - route-13
+     - wirelength
+     - Metal2 up
+     - -0.203
+     - clean after 5 passes
+   * - route-16
+     - timing
+     - Metal4 up
+     - -0.155
+     - 172 markers after 13 passes, stopped
+   * - route-18
+     - timing
+     - Metal2 up
+     - 0.019
+     - 175 markers after 10 passes, stopped
+   * - route-19
+     - wirelength
+     - Metal2 up
+     - -0.228
+     - clean after 8 passes
 
 ECO
 ---
@@ -126,6 +161,12 @@ rebuffering try of eco-2 had failed on extracted nets (RSZ-0075).
 - Route-13's own ECO round found setup and hold met but ended the loop, because its end test
   did not count clock nets over the fanout limit; sign-off failed ``clk_east`` and ``clk_west``
   at nine loads. The test now counts them.
+- eco-5 is route-19's first round. Sign-off's extraction gave setup 0.056 ns and hold 0.063 ns
+  with one pin over the kit's limits, ``u_bank_i1.u_sram.memory/A_DOUT[51]`` at 0.07 pF against
+  0.064 pF. The round still repaired timing to its margins (32 cells resized), and the detailed
+  router left 27 markers where 166 rerouted nets cross W1 on Metal4, shorts and spacing against
+  the SRAM's supply shapes (``settings_snapshot[0]``, ``[8]``, ``[9]``). Timing repair now runs
+  only on a miss, so such a round mends the load alone.
 
 Clock tree
 ----------
@@ -147,4 +188,11 @@ routed layout with sign-off's extraction and the 5% late derate of the constrain
   detailed router still had 172 markers on Metal4 to TopMetal1 after 13 of its 20 passes. Run
   route-17 (the same settings from a clean tree) was stopped with it.
 
-The clock nets are routed on every layer again. The split spread stays.
+The clock nets are routed on every layer again. The split spread stays. On route-19 the
+insertion delay at slow is 2.186 to 2.780 ns with a skew of 0.594 ns, and 0.988 to 1.315 ns with
+0.327 ns at fast (routed layout, the flow's extraction at each corner). The latest sinks are the
+access registers of W0 at the far end of the north-west SRAM row, behind a gate tap and a
+balance chain. The limit is missed by 80 ps, and route-13's old spread missed it by 45 ps
+(2.745 ns). Route-20 repeats route-19 with the clock nets from Metal4 up, the setting that
+cts-6 measured at 2.625 ns after global route, to separate its routability from that of
+timing-driven placement.

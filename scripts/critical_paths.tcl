@@ -1,6 +1,7 @@
 # worst slack of the hold-enable, twiddle and reference-sample paths at one corner
-# usage: openroad -no_init -exit scripts/critical_paths.tcl, with PATHS_DB and PATHS_CORNER set
-# (slow for setup, fast for hold), PATHS_SDC and PATHS_SPEF optional, from the project's root
+# usage: openroad -no_init -exit scripts/critical_paths.tcl, with PATHS_DB and PATHS_CORNER set,
+# PATHS_CHECK (setup or hold; by default setup at slow and hold at fast), PATHS_SDC and
+# PATHS_SPEF optional, from the project's root
 
 proc fail {message} {
   puts "FAIL $message"
@@ -8,15 +9,27 @@ proc fail {message} {
 }
 
 set corner $::env(PATHS_CORNER)
-set delay [dict get {slow max fast min} $corner]
+set check [dict get {slow setup fast hold} $corner]
+if {[info exists ::env(PATHS_CHECK)] && $::env(PATHS_CHECK) ne ""} {
+  set check $::env(PATHS_CHECK)
+}
+set delay [dict get {setup max hold min} $check]
 set database $::env(PATHS_DB)
 set constraints [file rootname $database].sdc
 if {[info exists ::env(PATHS_SDC)]} {
   set constraints $::env(PATHS_SDC)
 }
 source scripts/read_corner.tcl
+# A buffer on the clk port's net means a built tree. The tree's own net names depend on who
+# built it: a test for the tree builder's clknet_0_clk took route-10's designed trunk for none.
 set block [ord::get_db_block]
-if {[$block findNet clknet_0_clk] ne "NULL"} {
+set clock_buffers 0
+foreach term [[[$block findBTerm clk] getNet] getITerms] {
+  if {[$term isInputSignal] && [string match sg13g2_buf* [[[$term getInst] getMaster] getName]]} {
+    incr clock_buffers
+  }
+}
+if {$clock_buffers} {
   set_propagated_clock [all_clocks]
   set clocking propagated
 } else {
@@ -31,7 +44,7 @@ if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 puts "read $database, $constraints, $cell_library, $sram_library"
-puts "corner $corner, [expr {$delay eq "max" ? "setup" : "hold"}] checks, clocks $clocking, parasitics $parasitics"
+puts "corner $corner, $check checks, clocks $clocking, parasitics $parasitics"
 
 # groups by register name
 proc registers {pattern} {
@@ -147,4 +160,4 @@ dict for {group arguments} $groups {
 if {$failed} {
   exit 1
 }
-puts "PASS critical paths at the $corner corner"
+puts "PASS critical paths, $check at the $corner corner"
