@@ -76,11 +76,11 @@ proc net_pins {block} {
 timing_summary before $clock_slew_limit
 report_check_types -max_capacitance -max_slew -violators -corner slow
 
-# A round that finds nothing to mend ends here, and the layout it read is the final one. Slew
-# counts against the kit's limit, as sign-off judges it.
+# A round that finds nothing to mend ends here, and the layout it read is the final one. From
+# here on slew counts against the kit's limit, as sign-off judges it: held to the flow's 1.0 ns,
+# route-21's first round resized 27 cells and rerouted 146 nets for one SRAM output's load.
 set_max_transition $kit_slew_limit [current_design]
 set kit_slew_violations [sta::max_slew_violation_count]
-set_max_transition $::flow_max_transition [current_design]
 set slow_clock_pins [llength [lsearch -all -inline -not [lmap pin [all_registers -clock_pins] {
   expr {[get_property $pin slew_max] > $clock_slew_limit}
 }] 0]]
@@ -116,9 +116,9 @@ repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 # of its load limit a buffer at the pin, since sign-off reads a little more load than this session
 set wire_buffer sg13g2_buf_4
 set wire_buffers 0
-# the SDC's limit on SRAM outputs, and the flow's on every other pin
+# the SDC's limit on SRAM outputs, and the kit's on every other pin
 set sram_load_limit 0.064
-set slew_limit $::flow_max_transition
+set slew_limit $kit_slew_limit
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set driver ""
