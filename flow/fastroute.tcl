@@ -2,7 +2,7 @@
 # TopMetal2 belongs to the chip grid, so signals and clocks stop at TopMetal1. Clock nets held to
 # Metal4 and above left the detailed router with 172 markers on Metal4 to TopMetal1 after 13
 # passes (route-16), so they take every layer, as signals do.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 
 # Metal2 and Metal3 are derated hard, because the detailed router spends most of its time where
 # global routing crowds them, and the upper layers still carry the long nets.

@@ -25,10 +25,12 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   foreach line $platform_lines {
     if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
       set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
-      set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
+      set_wire_rc -corner $corner -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
     }
   }
+  # clock nets are routed from Metal4 up (flow/fastroute.tcl)
+  set_wire_rc -corner $corner -clock -layer Metal4
 
   dict for {via resistance} $cut_resistance {
     set_layer_rc -corner $corner -via $via -resistance [expr {$resistance / 1000.0}]
