@@ -1,7 +1,7 @@
 # routing layers
-# TopMetal2 belongs to the chip grid, so signals and clocks stop at TopMetal1. Clock nets held to
-# Metal4 and above left the detailed router with 172 markers on Metal4 to TopMetal1 after 13
-# passes (route-16), so they take every layer, as signals do.
+# TopMetal2 belongs to the chip grid, so signals and clocks stop at TopMetal1. Clock nets start
+# at Metal4, whose resistance is a quarter of Metal2's: on every layer the spread's long nets set
+# an insertion delay of 2.780 ns at slow (route-19), from Metal4 up 2.499 ns (route-20).
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 
 # Metal2 and Metal3 are derated hard, because the detailed router spends most of its time where
