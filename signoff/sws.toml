@@ -17,6 +17,15 @@ gds = "$work/results/ihp-sg13g2/sws/$variant/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# hand-off views of make views, committed by make views-commit
+[[rebuilt]]
+committed = "views/sws.lef"
+built = "build/views/sws.lef"
+
+[[rebuilt]]
+committed = "views/sws_*.lib"
+built = "build/views/sws_*.lib"
+
 # The extra rules on this die ran for over an hour on one core without an end, and a release of a
 # block this size leaves them out as well.
 [decks]
