@@ -148,7 +148,8 @@ $(WORK)/eco.done: $(WORK)/finish.done $(STAMPS)/eco.sha
 	done; \
 	echo "eco final layout: $$source"; \
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
-	cp $(WORK)/results/ihp-sg13g2/sws/$$source/6_1_fill.odb $(WORK)/results/ihp-sg13g2/sws/$$source/6_1_fill.sdc $(ECO_RESULTS)/ && \
+	cp $(WORK)/results/ihp-sg13g2/sws/$$source/6_1_fill.odb $(WORK)/results/ihp-sg13g2/sws/$$source/6_1_fill.sdc \
+		$(WORK)/results/ihp-sg13g2/sws/$$source/6_final.sdc $(ECO_RESULTS)/ && \
 	echo $$source > $(ECO_RESULTS)/source
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds

@@ -19,7 +19,7 @@ normalized correlation peak. One 64-bit result leaves for each of the 30
 position pairs of a row. The block is one flat hard macro in IHP SG13G2 (top
 module ``sws``) closed at 143 MHz at the slow corner (1.08 V, 125 C), with hold
 also closed at the fast corner. It holds six ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-SRAMs and, at ``CORR_LANES = 2``, 58,105 placed cells (run eco-2, section
+SRAMs and, at ``CORR_LANES = 2``, 59,683 placed cells (run route-20, section
 Size). A partition was rejected because the hold enable, the twiddle bus and
 the reference-sample broadcast span the block as single-cycle nets.
 
@@ -115,12 +115,11 @@ unit has been measured on its own.
 Size
 ----
 
-The planned size is 58,105 placed cells with 871,119 um2 of cell area, beside
+The planned size is 59,683 placed cells with 890,128 um2 of cell area, beside
 the six SRAMs (559,083 um2). Placed cells are counted as sign-off counts them,
 without fill, decap and tap cells and without the SRAMs. The figures are those
-of run eco-2, the routed layout after its ECO, and each row of the table below
-is one line of ``make cell-breakdown`` on its database. They will be replaced
-by the same command's output on the final layout.
+of run route-20, the released layout, and each row of the table below is one
+line of ``make cell-breakdown`` on its final database.
 
 The requirements' estimate of about 33,000 placed cells was made before the
 design, so it is corrected here rather than missed. ``CORR_LANES`` is already
@@ -138,10 +137,10 @@ Hold repair, timing and electrical repair and the clock tree add the rest.
      - cell area (um2)
    * - logic cells from synthesis
      - 39,357
-     - 366,674
+     - 365,700
    * - flops, every one a scan flop
      - 4,807
-     - 305,447
+     - 306,068
    * - tie cells holding a flop's RESET_B high, one flop each
      - 4,374
      - 31,745
@@ -150,23 +149,23 @@ Hold repair, timing and electrical repair and the clock tree add the rest.
      - 1,240
      - 8,999
    * - hold delay cells
-     - 1,786
-     - 29,165
+     - 1,664
+     - 27,173
    * - repair buffers and inverters
-     - 4,332
-     - 43,687
+     - 6,019
+     - 65,168
    * - clock tree buffers and inverters
-     - 2,079
-     - 83,247
+     - 2,123
+     - 83,290
    * - clock gates
      - 57
      - 1,758
    * - antenna diodes
-     - 73
-     - 397
+     - 42
+     - 229
    * - placed cells
-     - 58,105
-     - 871,119
+     - 59,683
+     - 890,128
    * - SRAMs, not counted as placed cells
      - 6
      - 559,083
@@ -179,10 +178,10 @@ as planned (section Floorplan).
 Each reset tie drives one RESET_B pin, because the flow's tie repair in the
 floorplan step places a tie cell for every pin. One tie could serve several
 neighbouring flops instead. With up to eight flops to a tie inside each 40 um
-square of the eco-2 placement, 904 ties would remain, so 3,470 cells and
-25,184 um2 of cell area would go (``make cell-breakdown``). Eight flops to every
+square of the route-20 placement, 906 ties would remain, so 3,468 cells and
+25,169 um2 of cell area would go (``make cell-breakdown``). Eight flops to every
 tie regardless of distance would leave 547 ties, which bounds the saving at
-3,827 cells and 27,775 um2, 3.2% of the cell area. The outline would not
+3,827 cells and 27,775 um2, 3.1% of the cell area. The outline would not
 change. Whether sharing is safe on this kit was assessed as follows.
 
 .. list-table::

@@ -56,7 +56,8 @@ check-clock-tree:
 	@test -n "$(CLOCK_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
 	@status=0; for corner in slow fast; do \
 		spef=$(dir $(CLOCK_DB))6_final_$$corner.spef; test -f $$spef || spef=; \
-		CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef $(OPENROAD_CHECK) scripts/clock_tree.tcl || status=1; \
+		CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_SDC=flow/sws_func.sdc \
+			$(OPENROAD_CHECK) scripts/clock_tree.tcl || status=1; \
 	done; exit $$status
 
 # the placed database has no tree
@@ -83,7 +84,7 @@ check-critical-paths:
 check-critical-paths-selftest:
 	@test -n "$(PATHS_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
 	@mkdir -p $(CHECKS)
-	cp $(basename $(PATHS_DB)).sdc $(CHECKS)/multicycle.sdc
+	cp flow/sws_func.sdc $(CHECKS)/multicycle.sdc
 	echo 'set_multicycle_path 2 -setup -from [get_cells {u_sequencer.hold*}]' >> $(CHECKS)/multicycle.sdc
 	@for corner in slow fast; do \
 		spef=$(dir $(PATHS_DB))6_final_$$corner.spef; test -f $$spef || spef=; \

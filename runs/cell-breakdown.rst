@@ -53,3 +53,29 @@ fanout limit) in each 40 um square of the placement.
 the repair prefixes. It fails as it should, with 73 cells unclassified ("FAIL the categories
 hold 58032 of 58105 placed cells"). The breakdown is a record and is not one of the checks of
 ``make signoff``.
+
+Route-20
+--------
+
+The released layout, route-20's final database, sorted by the same command. It carries about
+1,700 more repair buffers than eco-2, most of them from the flow's transition target of 1.0 ns
+(``runs/closure.rst``), and 122 fewer hold cells.
+
+.. code-block:: text
+
+    category                                cells   area (um2)
+    logic cells from synthesis              39357     365699.6
+    flops (scan flops)                       4807     306067.5
+    tie cells on flop RESET_B                4374      31744.7
+    other tie cells                          1240       8999.4
+    hold delay cells                         1664      27172.5
+    repair buffers and inverters             6019      65167.8
+    clock tree buffers and inverters         2123      83290.0
+    clock gates                                57       1758.2
+    antenna diodes                             42        228.6
+    sum of the categories                   59683     890128.3
+    placed cells (no fill, decap or tap)    59683     890128.3
+    SRAMs (not placed cells)                    6     559083.2
+    reset ties: 4374 serve 4374 flops (4374 with 1 flops each)
+    shared by up to 8 flops within squares of 40 um: 906 reset ties, 3468 fewer cells, 25169.4 um2 less
+    PASS every placed cell is in one category
