@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# the flow repeats exactly only at a fixed thread count, and the committed views were built at six
+NUM_CORES ?= 6
 SHELL := /bin/bash
 SIGNOFF ?= signoff
 
