@@ -425,11 +425,56 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      - 27 after 20 passes
      - 
      - closure.rst
+   * - route-20
+     - make finish at e50c2bf (clock nets from Metal4 up, wirelength-driven placement), six threads; ECO at dd78345 ended after its first round; sign-off cut off by a machine stop
+     - +0.100
+     - 0.000
+     - 0.058 (fast, scan enable free)
+     - 0
+     - 0
+     - 890,128
+     - closure.rst
+   * - route-21
+     - make signoff of route-19's settings from a clean tree; cut off by a machine stop in sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - eco-8
+     - route-19's ECO round against the kit's limits with timing repair only on a miss: 3 cells on 5 nets changed
+     -
+     -
+     -
+     -
+     - 0 after 4 passes
+     -
+     - closure.rst
+   * - route-22
+     - release run: make signoff at 12a6022 from a clean checkout, six threads; reproduces route-20, ECO ended after its first round
+     - +0.100
+     - 0.000
+     - 0.080 (fast)
+     - 0
+     - 0
+     - 890,128
+     - closure.rst
+   * - signoff-8
+     - sign-off of route-22 with --record: SIGNOFF PASS, 30 checks passed; every own check passes
+     - +0.0997
+     - 0.000
+     - 0.080 (fast)
+     -
+     - 0 (main deck)
+     - 890,128
+     - signoff-8.rst
 
 .. image:: route.png
 
-``route.png`` is the routed layout after the ECO, written by ``flow/route_image.tcl`` and reduced
-to 64 colours. ``place.png`` is the placement of place-7.
+``route.png`` is route-20's routed layout, which route-22 reproduced, written by
+``flow/route_image.tcl`` and reduced to 64 colours. ``place.png`` is the placement of place-7.
 
-``cell-breakdown.rst`` is not a flow run. It counts the placed cells of eco-2 by origin with
+``cell-breakdown.rst`` is not a flow run. It counts the placed cells of eco-2 and of route-20 by origin with
 ``make cell-breakdown``.

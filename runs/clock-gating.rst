@@ -6,7 +6,8 @@ on ``ring_clk``. Their share was read from signoff-6, the sign-off of eco-2: the
 bench run ``test=workload`` on the final netlist (two rows, 59,056 ``clk`` cycles, 412.8 us), the
 final netlist and the figures of ``report.json``. The tables below are the output of
 ``python3 scripts/clock_gating.py build/signoff/sws-eco2``. Run ir-1 repeats the same workload on
-the same layout and gives the same tables.
+the same layout and gives the same tables. On route-22, the released layout, the same command on
+signoff-8 gives the same gate and unit tables and a clock power of 30.49 mW of 66.43 mW (45.9%).
 
 A gate's duty is the number of clock edges on its GCLK over those on its CLK. The time for which
 its GATE pin is high agrees with it for every gate to within 0.001%, because every enable is

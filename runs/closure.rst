@@ -167,6 +167,9 @@ rebuffering try of eco-2 had failed on extracted nets (RSZ-0075).
   router left 27 markers where 166 rerouted nets cross W1 on Metal4, shorts and spacing against
   the SRAM's supply shapes (``settings_snapshot[0]``, ``[8]``, ``[9]``). Timing repair now runs
   only on a miss, so such a round mends the load alone.
+- eco-8 repeats route-19's round with timing repair only on a miss, mending pins against the
+  kit's transition limit (2.507 ns) rather than the flow's 1.0 ns. It changed 3 cells on 5 nets,
+  and the detailed router was clean after 4 passes.
 
 Clock tree
 ----------
@@ -188,11 +191,101 @@ routed layout with sign-off's extraction and the 5% late derate of the constrain
   detailed router still had 172 markers on Metal4 to TopMetal1 after 13 of its 20 passes. Run
   route-17 (the same settings from a clean tree) was stopped with it.
 
-The clock nets are routed on every layer again. The split spread stays. On route-19 the
-insertion delay at slow is 2.186 to 2.780 ns with a skew of 0.594 ns, and 0.988 to 1.315 ns with
-0.327 ns at fast (routed layout, the flow's extraction at each corner). The latest sinks are the
-access registers of W0 at the far end of the north-west SRAM row, behind a gate tap and a
-balance chain. The limit is missed by 80 ps, and route-13's old spread missed it by 45 ps
-(2.745 ns). Route-20 repeats route-19 with the clock nets from Metal4 up, the setting that
-cts-6 measured at 2.625 ns after global route, to separate its routability from that of
-timing-driven placement.
+On route-19, with the clock nets on every layer, the insertion delay at slow was 2.186 to 2.780 ns
+with a skew of 0.594 ns, and 0.988 to 1.315 ns with 0.327 ns at fast (routed layout, the flow's
+extraction at each corner). The latest sinks were the access registers of W0 at the far end of
+the north-west SRAM row, behind a gate tap and a balance chain, 80 ps over the limit.
+
+Route-20 repeats route-19 with the clock nets from Metal4 up (commit e50c2bf), the setting that
+cts-6 measured at 2.625 ns after global route. Its placement is wirelength-driven, and the
+detailed router finished clean, so the markers of route-15 to route-18 came with timing-driven
+placement and not with the clock layers. ``make check-clock-tree`` on the routed layout with the
+5% late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - route-19, every layer (ns)
+     - route-20, Metal4 up (ns)
+     - limit (ns)
+   * - slow, insertion delay
+     - 2.186 to 2.780
+     - 2.103 to 2.499
+     - 2.7
+   * - slow, skew
+     - 0.594
+     - 0.395
+     - 0.6
+   * - fast, insertion delay
+     - 0.988 to 1.315
+     - 0.956 to 1.168
+     - 2.7
+   * - fast, skew
+     - 0.327
+     - 0.213
+     - 0.6
+
+The latest sinks are still W0's access registers (2.499 ns), now 51 ps inside the target of
+2.55 ns and 201 ps inside the limit. The clock's share of the workload power did not fall with
+the upper layers: 30.49 mW of 66.43 mW (signoff-8), against 30.5 of 66.1 mW on eco-2. The clock
+gates hold off 46.0% of the register clock edges of the workload (``runs/clock-gating.rst``).
+
+Route-20 and the release run
+----------------------------
+
+Route-20 ran ``make finish`` at six threads and its ECO at commit dd78345. The first ECO round
+read sign-off's extraction, found setup 0.100 ns and hold 0.058 ns (scan enable free), no pin
+over the kit's transition or capacitance limits and no clock net over eight loads, and ended the
+loop, so the final layout is the routed one. Its sign-off was cut off by a machine stop before
+drc, lvs, gatesim, ir, rtl and mutants had finished, and every check that had finished passed.
+
+Route-22 is the release run: ``make signoff NUM_CORES=6 SIGNOFF_ARGS=--record`` from a clean
+checkout of commit 12a6022 with an empty build folder. It reproduced route-20 to the picosecond,
+and its sign-off run signoff-8 gave ``SIGNOFF PASS sws: 30 passed``. The views committed from
+route-20 passed sign-off's ``rebuilt`` check against route-22's fresh build (5 of 5 items). The
+detailed router finished clean after 10 passes, and after antenna repair clean again after 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow's final report, route-22
+     - signoff-8
+   * - setup, slow, func (ns)
+     - 0.100
+     - 0.0997
+   * - hold, slow (ns)
+     - 0.269
+     - 0.269
+   * - hold, fast (ns)
+     - 0.080
+     - 0.080
+   * - setup, slow, shift (ns)
+     -
+     - 5.314
+
+The flow and sign-off agree within 1 ps on the same layout, inside the stated tolerance of
+10 ps. Hold stays positive at both corners in both modes, and at every SRAM input
+(``flow/sram_pin_report.tcl`` on signoff-8's extraction, ``runs/signoff-8.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold, worst SRAM input
+     - signoff-6 (eco-2)
+     - signoff-8 (route-22)
+   * - fast corner (ns)
+     - 0.031, W0 ``A_DIN[58]``
+     - 0.080, W2 ``A_DIN[0]``
+   * - slow corner (ns)
+     - 0.088
+     - 0.269, W2 ``A_DIN[0]``
+   * - whole block, fast corner (ns)
+     - 0.027
+     - 0.080
+
+The rtl check, which had failed on route-13 with 81 registers after the tree's timing
+repair (the layout passed equiv), passed on route-22 with 4,857 of 4,857 registers proved. The
+cause of route-13's failure was not found, so it stays listed in the README as a weakness and
+not as fixed.

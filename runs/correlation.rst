@@ -80,3 +80,33 @@ Fix
 
 The stated tolerance between the flow's final figure and sign-off's is 10 ps of worst setup and
 hold slack at each corner. The figures after the change are in the table of runs.
+
+After the change
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow's final setup, slow (ns)
+     - sign-off's setup, slow (ns)
+     - flow's final hold, fast (ns)
+     - sign-off's hold, fast (ns)
+   * - route-10 (before)
+     - -0.405
+     - -0.909
+     -
+     -
+   * - route-13
+     - 0.056
+     - 0.056
+     - 0.077
+     - 0.077
+   * - route-22 (release run, signoff-8)
+     - 0.100
+     - 0.0997
+     - 0.080
+     - 0.080
+
+The flow's final figures are read from ``6_final_corners.txt`` of the variant ``eco``, and
+sign-off's from its slack check.
