@@ -106,10 +106,10 @@ Review of the specification
        repair allowance.
      - sign-off setup and hold at the slow and fast corners, SRAM pins
        included, and insertion and skew over every ``clk`` sink
-     - no planned lead. Skew over every ``clk`` sink 0.325 ns at slow and
-       0.312 ns at fast with the A_CLK pins in range (route-10). SRAM input
-       hold is met at both corners, worst 0.036 ns at fast (W0 ``A_DIN[58]``,
-       eco-1, ``runs/route-10.rst``).
+     - no planned lead. Skew over every ``clk`` sink 0.395 ns at slow and
+       0.213 ns at fast with the A_CLK pins in range (route-22). SRAM input
+       hold is met at both corners in both modes, worst 0.080 ns at fast (W2
+       ``A_DIN[0]``, signoff-8, ``runs/signoff-8.rst``).
    * - R9
      - A complex 16x16 multiply has 1,024 partial-product bits against 288 in a
        2,600-cell correlator lane, so a butterfly lane is nearer 6,000 cells
@@ -122,7 +122,8 @@ Review of the specification
      - done. A lane is 8,018 to 10,605 cells (runs/butterfly_trial.rst). The
        full synthesis gives 101,919 cells at four lanes and 89,632 at two
        (runs/place-timing.rst). ``CORR_LANES`` is 2, and the specification
-       states the revised planned size of 58,105 placed cells (eco-2).
+       states the revised planned size of 59,683 placed cells (route-20,
+       reproduced by the release run route-22).
    * - R10
      - The input-bank channel was both a placement row and a keep-out.
        Registers in the band would sit up to 1,150 um from A_DOUT, whose load
@@ -132,9 +133,10 @@ Review of the specification
        hold cells and the ring. Only halos and the W0/W1 gap stay free.
      - scripts/check_floorplan.py in CI, sign-off's electrical check on the I0
        and I1 A_DOUT pins
-     - floorplan check passes in ``make ci``. Sign-off's load on the I0 and
-       I1 A_DOUT pins is 64.89 fF at worst, one pin 0.89 fF over the limit
-       (I0 ``A_DOUT[20]``, eco-1), and is listed open in ``signoff/pending``.
+     - floorplan check passes in ``make ci``. Sign-off's electrical check
+       passes, and the load on the I0 and I1 A_DOUT pins is 54.07 fF at worst
+       (I1 ``A_DOUT[49]``, signoff-8). On eco-1 one pin had been 0.89 fF over
+       the limit.
    * - R11
      - Two strips and the W0/W1 gap need 1,749 um. A 3:2 core at 53% is
        narrower than that when the cell area is below about 522,000 um2, 25%

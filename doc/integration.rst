@@ -10,10 +10,9 @@ and on ``ring_clk`` at 20 MHz, asynchronous to each other. What is seen at the
 ports is specified in the interface specification, and the design in the
 specification.
 
-The block is routed and not signed off (README, section Open items). The
-figures below are those of eco-2, the routed layout after its ECO, of its
-sign-off run signoff-6 and of run ir-1 on the same layout. Each table names the
-run or command behind its figures. A figure that depends on the layout stands
+The block is signed off. The figures below are those of route-22, the layout of
+release 1.0 built by ``make signoff`` from a clean checkout, and of its sign-off
+run signoff-8. Each table names the run or command behind its figures. A figure that depends on the layout stands
 in one table row only, so that it is refreshed from the final layout by editing
 that row.
 
@@ -29,20 +28,20 @@ Outline and layers
      - source
    * - die
      - 1,914.24 x 1,285.20 um, rectangle, origin at the lower left corner
-     - LEF ``SIZE``, make views on eco-2
+     - LEF ``SIZE``, make views on route-22
    * - core
      - 1,894.08 x 1,262.52 um, from (10.08, 11.34) to (1,904.16, 1,273.86) um
-     - eco-2 database
+     - route-22 database
    * - layers used
      - Metal1 to TopMetal1. Signals are routed on Metal2 to TopMetal1, and the
        supply pins are on TopMetal1.
-     - flow settings, routing check of signoff-6
+     - flow settings, routing check of signoff-8
    * - TopMetal2
      - no shape of the block, free for the chip grid and chip routing
-     - signoff-6 (0 um of wire)
+     - signoff-8 (0 um of wire)
    * - LEF obstructions
      - the whole die on each of Metal1 to TopMetal1
-     - make views on eco-2
+     - make views on route-22
 
 The outline is fixed at RTL freeze (specification, section Outline). The chip
 can route over the block on TopMetal2 only.
@@ -91,8 +90,7 @@ east edges on Metal3.
 
 The pin placer chooses the order within a range, so the bits of a bus are not
 in order. The LEF of the hand-off is the reference for positions. The table
-below is generated from it by ``scripts/pin_table.py`` (``make views-commit``)
-and is that of eco-2 until the views of the final layout are committed.
+below is generated from it by ``scripts/pin_table.py`` (``make views-commit``).
 
 .. include:: pins.rst
 
@@ -161,23 +159,22 @@ with the block's pins, and loaded the grid with the power of the workload below.
      - place
    * - VDD
      - 427
-     - 1.12 mV
-     - 0.094%
-     - 3.1%
-     - input-stream hold cells west of the first VDD strap, x = 12 to 25 um,
-       y = 930 um, below W0
+     - 0.765 mV
+     - 0.064%
+     - 2.1%
+     - repair buffer ``fanout7061`` at (1,750.5, 680.2) um, in the east half
+       of the band
    * - VSS
      - 425
-     - 1.20 mV
-     - 0.100%
-     - 3.3%
-     - clock buffers of the north-west quadrant, x = 372 to 426 um, y = 949 um,
-       along the pin edge of W0
+     - 0.832 mV
+     - 0.069%
+     - 2.3%
+     - clock buffer ``clkbuf_5_27_0_u_corr_feed.u_peak.control_clk`` at
+       (1,886.2, 412.4) um, east of the last VSS strap
 
-The figures come from run ir-1 (``signoff run --only power,ir`` on eco-2). The
-Metal1 rails set the drop, because they carry each cell's current along up to
-half a strap pitch (37.8 um) to the nearest via stack under a strap, and up to
-51 um west of the first VDD strap.
+The figures come from sign-off's ir check in signoff-8. The Metal1 rails set
+the drop, because they carry each cell's current along up to half a strap pitch
+(37.8 um) to the nearest via stack under a strap.
 
 Workload power
 --------------
@@ -185,7 +182,7 @@ Workload power
 Sign-off's power check simulates the testbench's workload run
 (``test=workload``, two rows, 59,056 ``clk`` cycles with ``clk`` at 6.99 ns and
 ``ring_clk`` at 50 ns) on the final netlist and reads its activity, annotated
-on every one of 175,314 pins, at the typical corner (1.2 V, 25 C).
+on every one of 178,448 pins, at the typical corner (1.2 V, 25 C).
 
 .. list-table::
    :header-rows: 1
@@ -195,26 +192,26 @@ on every one of 175,314 pins, at the typical corner (1.2 V, 25 C).
      - power
      - source
    * - total
-     - 66.08 mW
-     - signoff-6
+     - 66.43 mW
+     - signoff-8
    * - clock network, its buffers and clock gates
-     - 30.52 mW
-     - signoff-6
+     - 30.49 mW
+     - signoff-8
    * - sequential
-     - 18.61 mW
-     - signoff-6
+     - 18.57 mW
+     - signoff-8
    * - combinational
-     - 8.57 mW
-     - signoff-6
+     - 8.98 mW
+     - signoff-8
    * - SRAMs
      - 8.39 mW
-     - signoff-6
+     - signoff-8
    * - leakage, in the groups above
-     - 0.014 mW
-     - signoff-6
+     - 0.015 mW
+     - signoff-8
 
 The clock gates hold off 46.0% of the ``clk`` edges of the flops in this run
-(``scripts/clock_gating.py`` on signoff-6). The simulation has no cell delays,
+(``scripts/clock_gating.py`` on signoff-8). The simulation has no cell delays,
 so glitch power is left out, and the output stream was never held long enough
 to raise the hold enable.
 
@@ -264,20 +261,21 @@ insertion delay and 0.6 ns of skew over every ``clk`` sink.
      - skew
      - source
    * - slow, 1.08 V, 125 C
-     - 2.231 ns
-     - 2.679 ns
-     - 2.415 ns
-     - 0.447 ns
-     - eco-2
+     - 2.103 ns
+     - 2.499 ns
+     - 2.312 ns
+     - 0.395 ns
+     - route-22
    * - fast, 1.32 V, -40 C
-     - 0.991 ns
-     - 1.204 ns
-     - 1.075 ns
-     - 0.212 ns
-     - eco-2
+     - 0.956 ns
+     - 1.168 ns
+     - 1.047 ns
+     - 0.213 ns
+     - route-22
 
 The figures are the late arrivals of the rising edge at each sink, from
-``make check-clock-tree`` on eco-2 with sign-off's extraction at each corner.
+``make check-clock-tree`` on route-22 with the flow's final extraction at each
+corner, which carries sign-off's capacitance scaling.
 They carry the constraints' 5% late derate and the ``sg13g2_buf_4`` at the pin,
 so they read 5% above the mean arrival of the next table.
 
@@ -301,24 +299,24 @@ register within 0.5 ns of the mean for ``clk`` and 1.5 ns for ``ring_clk`` in
      - source
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 2.300 ns
-     - 0.234 ns
-     - signoff-6
+     - 2.202 ns
+     - 0.094 ns
+     - signoff-8
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 1.024 ns
-     - 0.108 ns
-     - signoff-6
+     - 0.998 ns
+     - 0.050 ns
+     - signoff-8
    * - ``ring_clk``
      - slow, 1.08 V, 125 C
-     - 0.520 ns
-     - 0.012 ns
-     - signoff-6
+     - 0.531 ns
+     - 0.017 ns
+     - signoff-8
    * - ``ring_clk``
      - fast, 1.32 V, -40 C
-     - 0.217 ns
-     - 0.010 ns
-     - signoff-6
+     - 0.227 ns
+     - 0.019 ns
+     - signoff-8
 
 Resets
 ======
@@ -434,33 +432,62 @@ chain 8. Both reset pins must be held high while the chains shift, because under
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 590
-     - eco-2
+     - route-22
    * - 1 to 7
      - ``clk``
      - ``scan_in[1]`` to ``scan_in[7]``
      - ``scan_out[1]`` to ``scan_out[7]``
      - 592 each
-     - eco-2
+     - route-22
    * - 8
      - ``ring_clk``
      - ``scan_in[8]``
      - ``scan_out[8]``
      - 73
-     - eco-2
+     - route-22
    * - all
      -
      -
      -
      - 4,807
-     - eco-2
+     - route-22
 
-The lengths are counted on the eco-2 database by ``scripts/scan_shift.tcl``,
+The lengths are counted on the route-22 database by ``scripts/scan_shift.tcl``,
 the chain tracer of ``make check-scan``, whose shift simulation passes on all
 nine chains of that netlist. No chain inverts between its input and its output,
 no chain crosses a clock, no lockup latch is used and no chain ends on the first
 stage of a synchronizer. The chains are stitched by location after global
 placement, so the order changes with every placement, and the scan-inserted
 netlist of the hand-off is the reference for test patterns.
+
+Throughput and backpressure
+===========================
+
+Two runs of the testbench hold the row throughput and the streams' behaviour
+under backpressure. Each compares every result word, all 64 bits of each of the
+30 beats of a row, with the reference model. The figures come from the bench
+check of signoff-8, which runs them on the RTL, and its gatesim check runs both
+again on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - run
+     - conditions
+     - result
+   * - ``test=workload``
+     - two rows, both streams free
+     - 28,169 cycles a row against the limit of 28,700 at two correlator lanes,
+       60 words bit-exact
+   * - ``test=backpressure,seed=2``, its last two rows
+     - two rows back to back, random gaps on ``s_axis`` and random
+       ``m_axis_tready`` low cycles
+     - 60 words bit-exact, with 788 input gaps, 551 input waits and 16,484 output
+       stalls. The rows took 34,768 and 34,472 cycles.
+
+The counts and the random settings of the backpressure run are defined in the
+Bench results document. A throttled row has no time limit.
 
 Timing
 ======
@@ -473,24 +500,54 @@ Timing
      - value
      - source
    * - setup WNS, slow corner, ``func``
-     - -0.234 ns on 13 endpoints
-     - signoff-6
+     - 0.100 ns, no endpoint below 0
+     - signoff-8
+   * - setup WNS, slow corner, ``shift``
+     - 5.314 ns
+     - signoff-8
    * - hold WNS, slow and fast corners, both modes
-     - 0.088 ns and 0.027 ns
-     - signoff-6
-   * - hold-enable path, setup and hold slack
-     - 0.746 ns and 0.630 ns
-     - eco-2, make check-critical-paths
-   * - twiddle path, setup and hold slack
-     - 3.152 ns and 0.289 ns
-     - eco-2, make check-critical-paths
-   * - reference-sample path, setup and hold slack
-     - 4.768 ns and 0.229 ns
-     - eco-2, make check-critical-paths
+     - 0.269 ns and 0.080 ns
+     - signoff-8
+   * - hold at the SRAM inputs, slow and fast corners, both modes
+     - 0.269 ns and 0.080 ns (W2 ``A_DIN[0]``), no pin below 0
+     - signoff-8, ``flow/sram_pin_report.tcl``
+
+The hold-enable, twiddle and reference-sample paths close as single-cycle paths. No
+multicycle or false-path exception covers any of their endpoints, and the check
+fails when one does (``make check-critical-paths-selftest``). Their worst slack
+on route-22, with propagated clocks and the flow's final extraction at each
+corner, is the same in ``func`` and ``shift`` for hold. In ``shift`` the 40 ns
+period leaves every setup slack above 33 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - path, ``func``
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - hold enable (``u_sequencer.hold`` to 52 clock-gate enables)
+     - 0.621 ns
+     - 1.978 ns
+     - 4.339 ns
+     - 0.795 ns
+   * - twiddle (64 twiddle registers of both butterfly lanes)
+     - 3.023 ns
+     - 1.010 ns
+     - 5.326 ns
+     - 0.382 ns
+   * - reference sample (48 lane reference inputs)
+     - 5.374 ns
+     - 0.522 ns
+     - 6.255 ns
+     - 0.169 ns
+
+The figures come from ``make check-critical-paths`` in route-22.
 
 Sign-off times both modes at the slow and fast corners with its own extraction
-and the constraints' 5% derates. The three named paths close as single-cycle
-paths with no exception.
+and the constraints' 5% derates.
 
 Views
 =====
@@ -536,7 +593,8 @@ clock-to-output and clock-tree arcs with the block timed in its mode at its
 corner, within 10 ps. ``make check-views-selftest`` must see it fail on a pin
 moved to another edge and on a setup arc shifted by 0.1 ns. ``make
 views-commit`` copies the LEF and Liberty views into ``views/`` and regenerates
-the pin table of section Pins. They are committed once the final layout exists.
+the pin table of section Pins. The committed views are those of route-20, and
+sign-off's rebuilt check held them to route-22's fresh build in signoff-8.
 
 Limits of the views
 -------------------
@@ -555,13 +613,13 @@ margins at the block's inputs.
      - hold
      - source
    * - slow, 1.08 V, 125 C
-     - 311 ps
-     - 188 ps
-     - make check-views on eco-2's views
+     - 310 ps
+     - 173 ps
+     - make check-views in route-22
    * - fast, 1.32 V, -40 C
      - 126 ps
-     - 79 ps
-     - make check-views on eco-2's views
+     - 74 ps
+     - make check-views in route-22
 
 The models are written from constraints that drive each data input with
 ``sg13g2_buf_2``, and that cell stays in them. A chip timer that times its own
@@ -581,8 +639,9 @@ fast SRAM corner of the flow platform.
 Not checked
 ===========
 
-- DRC ran the kit's main deck. The extra rules were left out, because they did
-  not finish in an hour on one core (signoff-6).
+- DRC ran the kit's main deck. The extra rules were left out, as sign-off does
+  at a release of a block of over 10,000 cells, and because they did not finish
+  in an hour on one core (signoff-6).
 - A chip grid sparser than the one assumed in section Chip grid has not been
   analysed. The IR drop was computed at the typical corner, with ideal supplies
   at the crossings, so the chip grid's own drop and the TopVia2 resistance are
@@ -592,11 +651,14 @@ Not checked
   alone against its port budgets.
 - The capture mode is not timed.
 - The LEF has no antenna data, so the chip router cannot check antennas at the
-  block's pins. The block's own antenna check passes (signoff-6).
+  block's pins. The block's own antenna check passes (signoff-8). The chip should
+  place an antenna diode beside each chip gate that a block output drives and
+  beside each block input's chip-side net, and check its GDS with the kit's
+  antenna deck.
 - The hand-off SDC resolves each budget's reference register at the slow corner.
-  At the fast corner sign-off picks another register (signoff-6), and the
-  difference between their arrivals has not been measured.
-- The abstract has not yet been read by a chip-level placer or router.
+  At the fast corner sign-off picked another register on eco-2 (signoff-6), and
+  the difference between their arrivals has not been measured.
+- The abstract has not been read by a chip-level placer or router.
 
 Open items
 ==========
@@ -607,21 +669,14 @@ Open items
 
    * - item
      - state
-   * - setup after the ECO
-     - -0.234 ns on 13 endpoints (signoff-6), butterfly outputs to W0 write
-       registers. The block is not signed off.
-   * - clock insertion delay
-     - 2.679 ns at slow on eco-2 with sign-off's extraction, 21 ps inside the
-       limit (section Clocks). The flow's own extraction of route-10 gave
-       2.714 ns. The margin is to be confirmed on the final layout.
    * - power grid
      - The Metal5 stripes over the logic of the reviewed grid are not built
        (PDN-0179), so the Metal1 rails reach TopMetal1 only through the via
-       stacks under the straps and set the drop.
-   * - pins, chains and views
-     - ``make views`` and ``make check-views`` exist. The pin table and the
-       chain lengths are eco-2's, and the LEF and Liberty views are committed
-       with the final layout, whose placer fixes the pin and chain order.
+       stacks under the straps and set the drop. The drop is 0.069% of the rail
+       (section Static IR drop).
+   * - views
+     - The Liberty views leave out the 5% derates, by the margins of section
+       Limits of the views, and count the data inputs' driving cell.
    * - chip-level checks
      - flat timing with the chip, a sparser chip grid and the abstract in the
        chip's router, as listed in section Not checked

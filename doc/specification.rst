@@ -1088,22 +1088,21 @@ node or buffers a clock pin keeps the limit.
    * - quantity
      - target
      - limit
-     - route-19, slow (fast)
+     - route-22, slow (fast)
    * - insertion delay over every ``clk`` sink
      - 2.55 ns
      - 2.7 ns
-     - 2.186 to 2.780 ns (0.988 to 1.315 ns)
+     - 2.103 to 2.499 ns (0.956 to 1.168 ns)
    * - skew over every ``clk`` sink
      - 0.45 ns
      - 0.6 ns
-     - 0.594 ns (0.327 ns)
+     - 0.395 ns (0.213 ns)
 
-The insertion delay misses its limit by 80 ps at the slow corner, set by the
-access registers of W0 at the far end of the north-west SRAM row. Three
-reworks of the spread were measured (``runs/closure.rst``, section Clock tree).
-Routing the clock nets from Metal4 up, where the wire resistance is a quarter
-of Metal2's, gave 2.625 ns after global route, but the detailed router did not
-finish those layouts clean, so the clock nets take every layer.
+The clock nets are routed from Metal4 up, where the wire resistance is a
+quarter of Metal2's. The latest sinks are the access registers of W0 at the
+far end of the north-west SRAM row. With the clock nets on every layer, the
+same tree reached 2.780 ns (route-19), and three reworks of the spread were
+measured before the layer change (``runs/closure.rst``, section Clock tree).
 
 The six A_CLK pins are sinks like any other and get no planned lead. The read
 path has about 0.85 ns of slack with the read register at the pins, and a lead
@@ -1154,8 +1153,8 @@ limit (32.4 mV) for each rail. The 3% is the block's share of the chip's
 budget, and the chip grid's own drop adds to it. The drop is measured with the
 power of the workload run, fed only where the chip's TopMetal2 straps cross the
 TopMetal1 straps, with the chip grid that the integration notes state (section
-Chip grid). It is 1.20 mV on VSS and 1.12 mV on VDD at the typical corner,
-0.100% of its 1.2 V (ir-1).
+Chip grid). It is 0.832 mV on VSS and 0.765 mV on VDD at the typical corner,
+0.069% and 0.064% of its 1.2 V (signoff-8).
 
 Timing closure
 ==============
@@ -1166,8 +1165,8 @@ corner and by 0.88 at the fast one. The flow estimates wires in the same way at
 every stage (``flow/set_rc.tcl``), and its final report reads its own extraction
 with the same scaling for each corner (``flow/final_corners.tcl``). The flow's
 final setup and hold slack must lie within 10 ps of sign-off's at each corner.
-On route-13 and route-19 they agree exactly (``runs/correlation.rst``,
-``runs/closure.rst``).
+On route-13, route-19 and route-22 they agree within 1 ps
+(``runs/correlation.rst``, ``runs/closure.rst``).
 
 The kit allows transitions of 2.5 ns, about a third of the period. The flow
 holds every pin to 1.0 ns (``flow/sws_flow.sdc``), because single-drive gates of
