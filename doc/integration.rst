@@ -641,7 +641,8 @@ Not checked
 
 - DRC ran the kit's main deck. The extra rules were left out, as sign-off does
   at a release of a block of over 10,000 cells, and because they did not finish
-  in an hour on one core (signoff-6).
+  in an hour on one core (signoff-6). The density rules were not run, and the
+  block has no metal fill, so density is left to the chip's fill.
 - A chip grid sparser than the one assumed in section Chip grid has not been
   analysed. The IR drop was computed at the typical corner, with ideal supplies
   at the crossings, so the chip grid's own drop and the TopVia2 resistance are

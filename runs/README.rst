@@ -470,6 +470,15 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      - 0 (main deck)
      - 890,128
      - signoff-8.rst
+   * - release-1
+     - signoff run --release on route-22's build: SIGNOFF PASS, 31 checks passed, record compared with runs/signoff.csv
+     - +0.0997
+     - 0.000
+     - 0.080 (fast)
+     -
+     - 0 (main deck)
+     - 890,128
+     - signoff-8.rst
 
 .. image:: route.png
 

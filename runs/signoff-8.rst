@@ -166,3 +166,45 @@ SRAM pins, ``SWS_MODE=func`` (``shift`` gives the same lines)::
     fast hold u_bank_w3.u_sram.memory: 76 pins, 0 below 0, worst 0.093 ns at u_bank_w3.u_sram.memory/A_DIN[62]
     fast load u_bank_i0 A_DOUT: 0 of 64 pins over 64 fF, worst 41.66 fF at u_bank_i0.u_sram.memory/A_DOUT[35]
     fast load u_bank_i1 A_DOUT: 0 of 64 pins over 64 fF, worst 43.43 fF at u_bank_i1.u_sram.memory/A_DOUT[49]
+
+Release run release-1, ``signoff run signoff/sws.toml --release`` on route-22's build after signoff-8, in the
+order in which the checks finished. Its record check compares the figures with ``runs/signoff.csv`` as
+signoff-8 renewed it::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 46 s
+    PASS  bench        16 of 16 items passed, 82 s
+    PASS  placement    3 of 3 items passed, 102 s
+    PASS  crossings    7 of 7 items passed, 119 s
+    PASS  antenna      1 of 1 items passed, 147 s
+    PASS  coverage     3 of 3 items passed, 180 s
+    PASS  equiv        6 of 6 items passed, 181 s
+    PASS  grid         7 of 7 items passed, 200 s
+    PASS  macros       7 of 7 items passed, 251 s
+    PASS  parasitics   3 of 3 items passed, 272 s
+    PASS  electrical   19 of 19 items passed, 272 s
+    PASS  slack        39 of 39 items passed, 275 s
+    PASS  corners      12 of 12 items passed, 280 s
+    PASS  constrained  19 of 19 items passed, 465 s
+    PASS  exceptions   3 of 3 items passed, 466 s
+    PASS  clocks       16 of 16 items passed, 466 s
+    PASS  sdc          21 of 21 items passed, 466 s
+    PASS  routing      6 of 6 items passed, 518 s
+    PASS  power        4 of 4 items passed, 589 s
+    PASS  lvs          10 of 10 items passed, 948 s
+    PASS  drc          3 of 3 items passed, 1043 s
+    PASS  rtl          6 of 6 items passed, 1124 s
+    PASS  gatesim      24 of 24 items passed, 1199 s
+    PASS  ir           2 of 2 items passed, 1322 s
+    PASS  mutants      2 of 2 items passed, 1380 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS sws: 31 passed; not applicable: frozen, levels, faults
+
+Its drc check notes that the kit's extra rules were not run, because this is a release of over
+10,000 cells, and that density was not checked.
