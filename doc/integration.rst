@@ -12,9 +12,9 @@ specification.
 
 The block is signed off. The figures below are those of route-22, the layout of
 release 1.0 built by ``make signoff`` from a clean checkout, and of its sign-off
-run signoff-8. Each table names the run or command behind its figures. A figure that depends on the layout stands
-in one table row only, so that it is refreshed from the final layout by editing
-that row.
+run signoff-8. Each table names the run or command behind its figures. A figure
+that depends on the layout stands in one table row only, so that it is
+refreshed from a new layout by editing that row.
 
 Outline and layers
 ==================
