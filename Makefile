@@ -169,7 +169,8 @@ signoff-checks: eco $(SIGNOFF_CHECKS)
 # the ECO's layout and the project's own checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff: clean
-	$(MAKE) --no-print-directory eco views
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory -j $(NUM_CORES) views
 	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/sws; status=$$?; \
 		$(MAKE) --no-print-directory -k signoff-checks || status=1; exit $$status
 

@@ -7,252 +7,21 @@ import re
 import sys
 from pathlib import Path
 
-# write_timing_model times the block without the constraints' OCV derates and without a load on an
-# input port, so the block's figures are taken the same way. Clock-to-output tables are read at the
-# output pin's own capacitance plus the constraints' load on the port, as a timer at the chip does.
+import view_report
+from view_lef import LEF_MUTATIONS, check_lef, mutate_lef, read_layout, read_lef
+from view_report import Unreadable, read_text, report
+
+# The block's own figures are timed as sign-off times it, with the constraints' derates and without
+# clock uncertainty, at a point between the tables' steps and at the view's own limits. A table is
+# read there as a timer reads it, by linear interpolation, and the tolerance covers that reading.
 TOLERANCE_NS = 0.010
-SUPPLY_LAYER = "TopMetal1"
-FREE_LAYER = "TopMetal2"
-SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+TRANSITION_TOLERANCE = 0.03
+CAPACITANCE_TOLERANCE_PF = 0.0005
+LEAKAGE_TOLERANCE = 0.005
 CORNERS = {"slow_1p08V_125C": (1.08, 125.0), "fast_1p32V_m40C": (1.32, -40.0)}
+SUPPLY_TYPES = {"VDD": "primary_power", "VSS": "primary_ground"}
+POWER_UNITS = {"1pW": 1e-12, "1nW": 1e-9, "1uW": 1e-6, "1mW": 1e-3, "1W": 1.0}
 
-failures = 0
-
-
-def report(passed, text):
-    global failures
-    if not passed:
-        failures += 1
-    print(("PASS " if passed else "FAIL ") + text)
-
-
-def note(text):
-    print("note: " + text)
-
-
-class Unreadable(Exception):
-    pass
-
-
-def read_text(path):
-    try:
-        return Path(path).read_text()
-    except OSError as error:
-        raise Unreadable(f"cannot read {path}: {error.strerror}")
-
-
-# layout facts
-
-def read_layout(path):
-    layout = {"routing": [], "die": None, "pins": {}, "occupied": set()}
-    for number, line in enumerate(read_text(path).splitlines(), 1):
-        fields = line.split("\t")
-        if fields[0] == "routing" and len(fields) == 2:
-            layout["routing"].append(fields[1])
-        elif fields[0] == "die" and len(fields) == 5:
-            layout["die"] = tuple(float(value) for value in fields[1:])
-        elif fields[0] == "pin" and len(fields) == 9:
-            name, direction, use, layer = fields[1:5]
-            pin = layout["pins"].setdefault(name, {"direction": direction, "use": use, "shapes": []})
-            pin["shapes"].append((layer, tuple(float(value) for value in fields[5:])))
-        elif fields[0] == "occupied" and len(fields) == 3:
-            layout["occupied"].add(fields[1])
-        else:
-            raise Unreadable(f"{path}:{number}: unexpected line: {line}")
-    if layout["die"] is None or not layout["pins"] or not layout["routing"]:
-        raise Unreadable(f"{path}: no outline, pins or layers")
-    return layout
-
-
-# LEF
-
-def read_lef(path):
-    tokens = []
-    for line in read_text(path).splitlines():
-        tokens.extend(line.split("#", 1)[0].replace(";", " ; ").split())
-    macro = {"pins": {}, "obstructions": [], "size": None, "origin": None, "class": None, "name": None}
-    position = 0
-
-    def take(count):
-        nonlocal position
-        words = tokens[position:position + count]
-        if len(words) < count:
-            raise Unreadable(f"{path}: ends inside a statement")
-        position += count
-        return words
-
-    def statement():
-        nonlocal position
-        words = []
-        while tokens[position] != ";":
-            words.append(tokens[position])
-            position += 1
-        position += 1
-        return words
-
-    def shapes(end_words):
-        nonlocal position
-        found = []
-        layer = None
-        while tokens[position] not in end_words:
-            words = statement()
-            if words[0] == "LAYER":
-                layer = words[1]
-            elif words[0] == "RECT":
-                if layer is None:
-                    raise Unreadable(f"{path}: RECT before LAYER")
-                found.append((layer, tuple(float(value) for value in words[1:5])))
-            else:
-                raise Unreadable(f"{path}: unexpected {' '.join(words)}")
-        return found
-
-    try:
-        while position < len(tokens):
-            word = tokens[position]
-            if word == "MACRO":
-                macro["name"] = take(2)[1]
-                while tokens[position] != "END" or tokens[position + 1] != macro["name"]:
-                    word = tokens[position]
-                    if word == "PIN":
-                        name = take(2)[1]
-                        pin = {"direction": None, "use": None, "shapes": []}
-                        while not (tokens[position] == "END" and tokens[position + 1] == name):
-                            if tokens[position] == "PORT":
-                                take(1)
-                                pin["shapes"].extend(shapes({"END"}))
-                                take(1)
-                                continue
-                            words = statement()
-                            if words[0] == "DIRECTION":
-                                pin["direction"] = words[1]
-                            elif words[0] == "USE":
-                                pin["use"] = words[1]
-                        take(2)
-                        macro["pins"][name] = pin
-                    elif word == "OBS":
-                        take(1)
-                        macro["obstructions"].extend(shapes({"END"}))
-                        take(1)
-                    else:
-                        words = statement()
-                        if words[0] == "SIZE":
-                            macro["size"] = (float(words[1]), float(words[3]))
-                        elif words[0] == "FOREIGN":
-                            macro["origin"] = tuple(float(value) for value in words[2:4])
-                        elif words[0] == "CLASS":
-                            macro["class"] = words[1]
-                take(2)
-            else:
-                position += 1
-    except (IndexError, ValueError) as error:
-        raise Unreadable(f"{path}: cannot parse ({error})")
-    if macro["name"] is None or macro["size"] is None:
-        raise Unreadable(f"{path}: no MACRO with a SIZE")
-    return macro
-
-
-def edge_of(rect, die):
-    x0, y0, x1, y1 = rect
-    touches = []
-    if abs(x0 - die[0]) < 1e-3:
-        touches.append("west")
-    if abs(x1 - die[2]) < 1e-3:
-        touches.append("east")
-    if abs(y0 - die[1]) < 1e-3:
-        touches.append("south")
-    if abs(y1 - die[3]) < 1e-3:
-        touches.append("north")
-    return "/".join(touches) if touches else "inside"
-
-
-def same_rect(first, second):
-    return all(abs(a - b) < 1e-3 for a, b in zip(first, second))
-
-
-def covers(outer, inner):
-    return (outer[0] <= inner[0] + 1e-3 and outer[1] <= inner[1] + 1e-3
-            and outer[2] >= inner[2] - 1e-3 and outer[3] >= inner[3] - 1e-3)
-
-
-def check_lef(lef, layout):
-    die = layout["die"]
-    width, height = die[2] - die[0], die[3] - die[1]
-    report(lef["name"] == "sws" and lef["class"] == "BLOCK",
-           f"lef macro {lef['name']}, class {lef['class']} (sws, BLOCK)")
-    report(abs(lef["size"][0] - width) < 1e-3 and abs(lef["size"][1] - height) < 1e-3
-           and die[:2] == (0.0, 0.0) and lef["origin"] in (None, (0.0, 0.0)),
-           f"lef size {lef['size'][0]:.3f} x {lef['size'][1]:.3f} um, database die "
-           f"{width:.3f} x {height:.3f} um at ({die[0]:.3f}, {die[1]:.3f})")
-
-    missing = sorted(set(layout["pins"]) - set(lef["pins"]))
-    extra = sorted(set(lef["pins"]) - set(layout["pins"]))
-    report(not missing and not extra,
-           f"lef pin names: {len(lef['pins'])} in the LEF, {len(layout['pins'])} in the database"
-           + (f", missing {' '.join(missing[:5])}" if missing else "")
-           + (f", not in the database {' '.join(extra[:5])}" if extra else ""))
-
-    # signal pins: direction, layer, edge and rectangle as placed
-    placed = {}
-    wrong = []
-    for name in sorted(set(layout["pins"]) & set(lef["pins"])):
-        pin, view = layout["pins"][name], lef["pins"][name]
-        if name in SUPPLIES:
-            continue
-        if pin["direction"] != view["direction"] or (view["use"] or "SIGNAL") != pin["use"]:
-            wrong.append(f"{name} is {view['direction']} {view['use']} in the LEF, "
-                         f"{pin['direction']} {pin['use']} in the database")
-        expected = sorted((layer, edge_of(rect, die), rect) for layer, rect in pin["shapes"])
-        found = sorted((layer, edge_of(rect, die), rect) for layer, rect in view["shapes"])
-        if len(expected) != len(found) or not all(
-                a[0] == b[0] and a[1] == b[1] and same_rect(a[2], b[2]) for a, b in zip(expected, found)):
-            wrong.append(f"{name} on " + ", ".join(f"{layer} {edge} {rect}" for layer, edge, rect in found)
-                         + " in the LEF, on " + ", ".join(f"{layer} {edge} {rect}" for layer, edge, rect in expected)
-                         + " in the database")
-            continue
-        for layer, edge, _ in expected:
-            placed[(layer, edge)] = placed.get((layer, edge), 0) + 1
-    for line in wrong[:10]:
-        report(False, "lef pin " + line)
-    if len(wrong) > 10:
-        report(False, f"lef pins: {len(wrong) - 10} more pins differ")
-    if not wrong:
-        report(bool(placed) and all(edge in ("west", "east", "south", "north") for _, edge in placed),
-               "lef signal pins on the database's layer, edge and rectangle: "
-               + ", ".join(f"{count} {edge} {layer}" for (layer, edge), count in sorted(placed.items())))
-
-    # supplies on the top layer of the block, every database shape covered
-    for name, use in SUPPLIES.items():
-        if name not in lef["pins"] or name not in layout["pins"]:
-            report(False, f"lef supply {name} missing from the LEF or the database")
-            continue
-        view, pin = lef["pins"][name], layout["pins"][name]
-        layers = {layer for layer, _ in view["shapes"]}
-        uncovered = [rect for layer, rect in pin["shapes"]
-                     if not any(layer == other and covers(box, rect) for other, box in view["shapes"])]
-        outside = [rect for _, rect in view["shapes"] if not covers(die, rect)]
-        report(view["use"] == use and pin["use"] == use and layers == {SUPPLY_LAYER} and not uncovered
-               and not outside,
-               f"lef supply {name}: USE {view['use']}, {len(view['shapes'])} rectangles on {' '.join(sorted(layers))}, "
-               f"{len(pin['shapes']) - len(uncovered)} of {len(pin['shapes'])} database pin shapes covered, "
-               f"{len(outside)} outside the die")
-
-    # obstructions over the whole die on every layer that carries a shape
-    obstructed = {}
-    for layer, rect in lef["obstructions"]:
-        obstructed.setdefault(layer, []).append(rect)
-    occupied = [layer for layer in layout["routing"] if layer in layout["occupied"]]
-    partial = [layer for layer, rects in obstructed.items() if not any(covers(rect, die) for rect in rects)]
-    report(set(obstructed) == set(occupied) and not partial,
-           f"lef obstructions on {' '.join(layer for layer in layout['routing'] if layer in obstructed)}, "
-           f"database shapes on {' '.join(occupied)}"
-           + (f", not over the whole die on {' '.join(partial)}" if partial else ", each over the whole die"))
-    on_free = [name for name, pin in lef["pins"].items() if any(layer == FREE_LAYER for layer, _ in pin["shapes"])]
-    report(FREE_LAYER not in obstructed and not on_free and FREE_LAYER not in layout["occupied"],
-           f"lef {FREE_LAYER} free: no obstruction, no pin"
-           + (f" (pins on it: {' '.join(on_free[:5])})" if on_free else ""))
-
-
-# Liberty
 
 def liberty_tokens(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
@@ -320,37 +89,80 @@ def pins_of(cell):
     return pins
 
 
-def interpolate(index, values, load):
+def templates_of(library):
+    templates = {"scalar": {"variables": [], "indices": []}}
+    for node in library["groups"]:
+        if node["type"] == "lu_table_template":
+            variables = [node["attributes"][key] for key in ("variable_1", "variable_2") if key in node["attributes"]]
+            indices = [node["attributes"][key] for key in ("index_1", "index_2") if key in node["attributes"]]
+            templates[node["arguments"][0]] = {"variables": variables, "indices": indices}
+    return templates
+
+
+def along(index, values, at):
     if len(index) == 1:
         return values[0]
-    at = max(1, min(len(index) - 1, bisect.bisect_left(index, load)))
-    x0, x1, y0, y1 = index[at - 1], index[at], values[at - 1], values[at]
-    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
+    position = max(1, min(len(index) - 1, bisect.bisect_left(index, at)))
+    x0, x1, y0, y1 = index[position - 1], index[position], values[position - 1], values[position]
+    return y0 + (y1 - y0) * (at - x0) / (x1 - x0)
 
 
-def liberty_arcs(pins, loads):
+class Table:
+    """A Liberty table with its template's variables, read by linear interpolation."""
+
+    def __init__(self, node, templates, path):
+        template = templates.get(node["arguments"][0] if node["arguments"] else "scalar")
+        if template is None:
+            raise Unreadable(f"{path}: no template {node['arguments'][0]}")
+        self.variables = template["variables"]
+        self.indices = [node["attributes"].get(f"index_{count + 1}", index)
+                        for count, index in enumerate(template["indices"])]
+        self.values = node["attributes"].get("values", [])
+        size = 1
+        for index in self.indices:
+            size *= len(index)
+        if len(self.values) != size or len(self.indices) != len(self.variables):
+            raise Unreadable(f"{path}: a {node['type']} table of {len(self.values)} values on "
+                             f"{' x '.join(str(len(index)) for index in self.indices) or 'no'} index")
+
+    def at(self, conditions):
+        if not self.indices:
+            return self.values[0]
+        if any(variable not in conditions for variable in self.variables):
+            raise Unreadable(f"a table over {' and '.join(self.variables)}, not a variable of this view")
+        if len(self.indices) == 1:
+            return along(self.indices[0], self.values, conditions[self.variables[0]])
+        rows, columns = self.indices
+        column_values = [along(columns, self.values[row * len(columns):(row + 1) * len(columns)],
+                               conditions[self.variables[1]]) for row in range(len(rows))]
+        return along(rows, column_values, conditions[self.variables[0]])
+
+    def top(self, variable):
+        return self.indices[self.variables.index(variable)][-1] if variable in self.variables else None
+
+
+def arcs_of(pins, templates, path):
+    """Timing arcs by kind, pin, related pin and edge, each a list of tables."""
     arcs = {}
     for name, pin in pins.items():
         for timing in (node for node in pin["groups"] if node["type"] == "timing"):
-            kind = timing["attributes"].get("timing_type")
+            kind = timing["attributes"].get("timing_type", "combinational")
             related = timing["attributes"].get("related_pin", "-")
-            for table in timing["groups"]:
-                values = table["attributes"].get("values")
-                if values is None:
+            for node in timing["groups"]:
+                if "values" not in node["attributes"]:
                     continue
-                edge = "rise" if "rise" in table["type"] else "fall"
-                if kind in ("setup_rising", "hold_rising") and table["type"] in ("rise_constraint", "fall_constraint"):
-                    arcs[(kind.split("_")[0], name, related, edge)] = values[0]
-                elif kind == "rising_edge" and table["type"] in ("cell_rise", "cell_fall"):
-                    load = float(pin["attributes"].get("capacitance", 0.0)) + loads.get(name, 0.0)
-                    arcs[("output", name, related, edge)] = interpolate(
-                        table["attributes"].get("index_1", [0.0]), values, load)
-                elif kind in ("min_clock_tree_path", "max_clock_tree_path") and table["type"] in ("cell_rise", "cell_fall"):
-                    arcs[("tree_" + kind[:3], name, "-", edge)] = values[0]
-                elif table["type"] in ("rise_transition", "fall_transition"):
-                    continue
+                edge = "rise" if "rise" in node["type"] else "fall"
+                if kind in ("setup_rising", "hold_rising") and node["type"] in ("rise_constraint", "fall_constraint"):
+                    key = (kind.split("_")[0], name, related, edge)
+                elif kind == "rising_edge" and node["type"] in ("cell_rise", "cell_fall"):
+                    key = ("output", name, related, edge)
+                elif kind == "rising_edge" and node["type"] in ("rise_transition", "fall_transition"):
+                    key = ("transition", name, related, edge)
+                elif kind in ("min_clock_tree_path", "max_clock_tree_path") and node["type"] in ("cell_rise", "cell_fall"):
+                    key = ("tree_" + kind[:3], name, "-", edge)
                 else:
-                    arcs[("other " + str(kind), name, related, edge)] = values[0]
+                    key = ("other " + kind, name, related, edge)
+                arcs.setdefault(key, []).append(Table(node, templates, path))
     return arcs
 
 
@@ -365,146 +177,281 @@ def read_timing(path):
         except ValueError:
             raise Unreadable(f"{path}:{number}: no figure: {line}")
     kinds = {record[0] for record in records}
-    for needed in ("setup", "hold", "output_max", "output_min", "tree_min", "tree_max", "load"):
+    for needed in ("setup", "hold", "output_max", "output_min", "transition_max", "transition_min", "tree_min",
+                   "tree_max", "capacitance", "limit", "violations", "leakage", "port", "supply"):
         if needed not in kinds:
             raise Unreadable(f"{path}: no {needed} figures")
+    if {record[1] for record in records if record[0] == "setup"} - {"limits"} == set():
+        raise Unreadable(f"{path}: no figures between the tables' steps")
     return records
 
 
-def check_liberty(mode, corner, path, timing_path, layout):
+def check_header(label, library, cell, mode, corner):
+    volts, degrees = CORNERS[corner]
+    name = library["arguments"][0]
+    voltage = float(library["attributes"].get("nom_voltage", "nan"))
+    temperature = float(library["attributes"].get("nom_temperature", "nan"))
+    units = (library["attributes"].get("time_unit"), library["attributes"].get("leakage_power_unit"))
+    loads = [node["arguments"] for node in library["groups"] if node["type"] == "capacitive_load_unit"]
+    report(name == f"sws_{mode}_{corner}" and cell["arguments"][0] == "sws"
+           and abs(voltage - volts) < 1e-6 and abs(temperature - degrees) < 1e-6
+           and units[0] == "1ns" and units[1] in POWER_UNITS and loads and loads[0][0] == "1"
+           and loads[0][1].lower() == "pf",
+           f"{label}: library {name}, cell {cell['arguments'][0]}, {voltage} V, {temperature} C, "
+           f"time in {units[0]}, capacitance in {' '.join(loads[0]) if loads else 'no unit'}, power in {units[1]}")
+
+
+def check_supplies(label, library, cell, pins, layout, corner):
+    volts = CORNERS[corner][0]
+    voltages = {}
+    for node in library["groups"]:
+        if node["type"] == "voltage_map" and len(node["arguments"]) == 2:
+            voltages[node["arguments"][0]] = float(node["arguments"][1])
+    supplies = {node["arguments"][0]: node for node in cell["groups"] if node["type"] == "pg_pin"}
+    database = {name for name, pin in layout["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    wrong = []
+    if set(supplies) != database:
+        wrong.append(f"power pins {' '.join(sorted(supplies)) or 'none'}, the database's {' '.join(sorted(database))}")
+    for name, kind in SUPPLY_TYPES.items():
+        node = supplies.get(name)
+        if node is None:
+            continue
+        voltage_name = node["attributes"].get("voltage_name")
+        expected = volts if kind == "primary_power" else 0.0
+        if node["attributes"].get("pg_type") != kind or voltage_name not in voltages \
+                or abs(voltages[voltage_name] - expected) > 1e-6:
+            wrong.append(f"{name} is {node['attributes'].get('pg_type')} at "
+                         f"{voltages.get(voltage_name, 'no voltage')}, not {kind} at {expected:g} V")
+    signals = [name for name in pins if name in database]
+    if signals:
+        wrong.append(f"supplies written as signal pins: {' '.join(signals)}")
+    unrelated = [name for name, pin in pins.items()
+                 if pin["attributes"].get("related_power_pin") != "VDD"
+                 or pin["attributes"].get("related_ground_pin") != "VSS"]
+    if unrelated:
+        wrong.append(f"{len(unrelated)} signal pins without VDD and VSS as related supplies ({' '.join(unrelated[:3])})")
+    report(not wrong, f"{label}: supplies "
+           + ("; ".join(wrong) if wrong else
+              f"VDD primary power at {voltages.get('VDD')} V and VSS primary ground at {voltages.get('VSS')} V, "
+              f"each of {len(pins)} signal pins related to both"))
+
+
+def check_liberty(mode, corner, path, timing_path, layout, max_transition):
     label = f"liberty {mode} {corner}"
     library = read_liberty(path)
     records = read_timing(timing_path)
     cells = [node for node in library["groups"] if node["type"] == "cell"]
     if len(cells) != 1:
         raise Unreadable(f"{path}: {len(cells)} cells")
-    pins = pins_of(cells[0])
+    cell = cells[0]
+    pins = pins_of(cell)
+    templates = templates_of(library)
+    check_header(label, library, cell, mode, corner)
+    check_supplies(label, library, cell, pins, layout, corner)
 
-    volts, degrees = CORNERS[corner]
-    name = library["arguments"][0]
-    voltage = float(library["attributes"].get("nom_voltage", "nan"))
-    temperature = float(library["attributes"].get("nom_temperature", "nan"))
-    report(name == f"sws_{mode}_{corner}" and cells[0]["arguments"][0] == "sws"
-           and abs(voltage - volts) < 1e-6 and abs(temperature - degrees) < 1e-6,
-           f"{label}: library {name}, cell {cells[0]['arguments'][0]}, {voltage} V, {temperature} C")
-
-    directions = {"INPUT": "input", "OUTPUT": "output", "INOUT": "input"}
-    wrong = [pin for pin in layout["pins"]
-             if pin not in pins or pins[pin]["attributes"].get("direction") != directions[layout["pins"][pin]["direction"]]]
+    # signal pins as in the database
+    directions = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
+    signals = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    wrong = [name for name in signals
+             if name not in pins or pins[name]["attributes"].get("direction") != directions[signals[name]["direction"]]]
     extra = sorted(set(pins) - set(layout["pins"]))
     report(not wrong and not extra,
-           f"{label}: {len(pins)} pins, {len(layout['pins'])} in the database"
+           f"{label}: {len(pins)} signal pins, {len(signals)} in the database"
            + (f", missing or of another direction: {' '.join(sorted(wrong)[:5])}" if wrong else "")
            + (f", not in the database: {' '.join(extra[:5])}" if extra else ""))
 
-    loads = {record[2]: record[5] for record in records if record[0] == "load"}
-    arcs = liberty_arcs(pins, loads)
-    unknown = [key for key in arcs if key[0].startswith("other")]
+    # input capacitance
+    measured = {record[2]: record[5] for record in records if record[0] == "capacitance"}
+    worst, offenders = 0.0, []
+    for name, value in sorted(measured.items()):
+        stated = float(pins.get(name, {"attributes": {}})["attributes"].get("capacitance", "nan"))
+        difference = abs(stated - value) if stated == stated else float("inf")
+        worst = max(worst, difference)
+        if difference > CAPACITANCE_TOLERANCE_PF:
+            offenders.append(f"{name} {stated} pF, the block {value:.5f} pF")
+    report(measured and not offenders,
+           f"{label}: capacitance of {len(measured)} inputs within {CAPACITANCE_TOLERANCE_PF * 1000:g} fF of the "
+           f"block's pin and wire capacitance, worst {worst * 1000:.2f} fF"
+           + (f"; differs at {', '.join(offenders[:5])}" if offenders else ""))
+
+    # leakage
+    unit = POWER_UNITS.get(library["attributes"].get("leakage_power_unit"), float("nan"))
+    stated = float(cell["attributes"].get("cell_leakage_power", "nan")) * unit
+    groups = [node for node in cell["groups"] if node["type"] == "leakage_power"]
+    leakage = [record[5] for record in records if record[0] == "leakage"]
+    report(len(leakage) == 1 and abs(stated - leakage[0]) <= LEAKAGE_TOLERANCE * leakage[0]
+           and any(node["attributes"].get("related_pg_pin") == "VDD" for node in groups),
+           f"{label}: leakage {stated * 1e6:.3f} uW in the view, {leakage[0] * 1e6 if leakage else float('nan'):.3f} uW "
+           f"in the block's final layout (within {LEAKAGE_TOLERANCE * 100:g}%), "
+           f"{len(groups)} leakage_power group related to VDD")
+
+    arcs = arcs_of(pins, templates, path)
+
+    # the late and the early clock-to-output arcs of each output, told apart by mode
+    definitions = {node["arguments"][0]: {value["arguments"][0] for value in node["groups"]
+                                          if value["type"] == "mode_value"}
+                   for node in cell["groups"] if node["type"] == "mode_definition"}
+    modes, unmoded = {}, []
+    for name, pin in pins.items():
+        for timing in (node for node in pin["groups"] if node["type"] == "timing"):
+            if timing["attributes"].get("timing_type") != "rising_edge":
+                continue
+            tags = [node["arguments"] for node in timing["groups"] if node["type"] == "mode"]
+            if len(tags) != 1 or len(tags[0]) != 2 or tags[0][1] not in definitions.get(tags[0][0], set()):
+                unmoded.append(name)
+                continue
+            modes.setdefault((name, timing["attributes"].get("related_pin")), []).append(tags[0][1])
+    uneven = [f"{name} to {related}: {' '.join(sorted(found))}" for (name, related), found in sorted(modes.items())
+              if sorted(found) != ["early", "late"]]
+    report(definitions.get("ocv") == {"early", "late"} and modes and not unmoded and not uneven,
+           f"{label}: clock-to-output of {len(modes)} outputs as a late and an early arc of mode definition ocv"
+           f" (defined: {' '.join(f'{key}: {sorted(value)}' for key, value in definitions.items()) or 'none'})"
+           + (f"; without a defined mode: {' '.join(sorted(set(unmoded))[:5])}" if unmoded else "")
+           + (f"; not one of each: {', '.join(uneven[:5])}" if uneven else ""))
+
+    unknown = sorted({key[0][6:] for key in arcs if key[0].startswith("other")})
     report(not unknown, f"{label}: arc kinds setup_rising, hold_rising, rising_edge and clock tree paths only"
-           + (f", also {' '.join(sorted({key[0][6:] for key in unknown}))}" if unknown else ""))
+           + (f", also {' '.join(unknown)}" if unknown else ""))
     through = [record for record in records if record[0] == "through"]
     report(not through, f"{label}: no path from an input port straight to an output port"
            + (f" ({through[0][2]} from {through[0][6]})" if through else ""))
 
-    # the block's figures under the model's conditions, against the view
-    expected = {}
-    for kind, conditions, port, clock, edge, value, where in records:
-        if conditions != "model":
+    # each input and output at its stated limit, and within the tables
+    limits = {record[2]: (record[6], record[5]) for record in records if record[0] == "limit"}
+    clocks = {record[3] for record in records if record[0] in ("setup", "hold", "output_max", "output_min")}
+    wrong = []
+    for name, pin in sorted(pins.items()):
+        direction = pin["attributes"].get("direction")
+        kind = "max_capacitance" if direction == "output" else "max_transition"
+        value = float(pin["attributes"].get(kind, "nan"))
+        if value != value:
+            wrong.append(f"{name} has no {kind}")
             continue
-        if kind in ("setup", "hold"):
-            expected.setdefault((kind, port, clock, edge), []).append((value, where))
-        elif kind in ("output_max", "output_min"):
-            expected.setdefault(("output", port, clock, edge), []).append((value, where))
-        elif kind in ("tree_min", "tree_max"):
-            expected.setdefault((kind, port, "-", edge), []).append((value, where))
-    groups = {"setup": "setup", "hold": "hold", "output": "clock-to-output", "tree_min": "clock tree",
-              "tree_max": "clock tree"}
+        if direction == "output":
+            tops = [table.top("total_output_net_capacitance") for key, tables in arcs.items()
+                    if key[1] == name for table in tables]
+            slews = [table.at({"input_net_transition": limits.get(key[2], ("", 0.0))[1],
+                               "total_output_net_capacitance": value})
+                     for key, tables in arcs.items() if key[0] == "transition" and key[1] == name for table in tables]
+            if any(top is None or value > top + 1e-9 for top in tops):
+                wrong.append(f"{name} max_capacitance {value} pF beyond its tables")
+            if any(slew > max_transition + 1e-6 for slew in slews):
+                wrong.append(f"{name} reaches {max(slews):.3f} ns at its max_capacitance, over {max_transition} ns")
+        else:
+            variable = "related_pin_transition" if name in clocks else "constrained_pin_transition"
+            tops = [table.top(variable) for key, tables in arcs.items()
+                    if (key[2] == name or key[1] == name) and key[0] in ("setup", "hold") for table in tables]
+            if name in clocks:
+                tops += [table.top("input_net_transition") for key, tables in arcs.items()
+                         if (key[2] == name and key[0] in ("output", "transition")) or key[1] == name
+                         for table in tables]
+            if any(top is not None and value > top + 1e-9 for top in tops) or value > max_transition + 1e-9:
+                wrong.append(f"{name} max_transition {value} ns beyond its tables or over {max_transition} ns")
+        if limits.get(name, (kind, value))[1] != value:
+            wrong.append(f"{name} was timed at {limits[name][1]}, not at its {kind} {value}")
+    violations = {record[2]: record[5] for record in records if record[0] == "violations" and record[1] == "limits"}
+    report(not wrong and len(violations) == 2 and not any(violations.values()),
+           f"{label}: max_transition on each input and max_capacitance on each output within the tables; at them "
+           f"the block has {int(violations.get('max_slew', -1))} transition and "
+           f"{int(violations.get('max_capacitance', -1))} capacitance violations, and every output stays within "
+           f"{max_transition} ns" + (f"; {', '.join(wrong[:5])}" if wrong else ""))
+
+    # the block's derated figures against the tables read at the same conditions
+    groups = {"setup": "setup", "hold": "hold", "output_max": "clock-to-output", "output_min": "clock-to-output",
+              "transition_max": "output transition", "transition_min": "output transition",
+              "tree_min": "clock tree", "tree_max": "clock tree"}
     summary = {}
-    for key in sorted(set(expected) | set(arcs)):
-        kind, port, clock, edge = key
-        if kind.startswith("other"):
+    seen = set()
+    points = sorted({record[1] for record in records if record[0] in groups})
+    launched = {(record[1], record[2]) for record in records if record[0] in ("output_max", "output_min")}
+    for kind, conditions, port, clock, edge, value, where in records:
+        if kind not in groups:
             continue
+        # an output that no register launches, held by a tie cell, has no arc to carry its transition
+        if kind.startswith("transition") and (conditions, port) not in launched:
+            continue
+        if conditions == "limits":
+            clock_transition = limits.get(clock if clock != "-" else port, ("", float("nan")))[1]
+            if kind.startswith("transition"):
+                clock_transition = max((limits[name][1] for name in clocks if name in limits), default=float("nan"))
+            data_transition = limits.get(port, ("", float("nan")))[1]
+            load = data_transition
+        else:
+            clock_transition, data_transition, load = (float(part) for part in conditions.split("/"))
         group = groups[kind]
-        entry = summary.setdefault(group, {"arcs": 0, "worst": 0.0, "at": "", "bad": []})
-        if key not in arcs:
-            entry["bad"].append(f"{kind} {port} {edge} to {clock}: the block has {expected[key][0][0]:.4f} ns, "
-                                f"the view no arc")
+        entry = summary.setdefault(group, {"figures": 0, "worst": 0.0, "at": "", "bad": []})
+        table_kind = {"output_max": "output", "output_min": "output", "transition_max": "transition",
+                      "transition_min": "transition"}.get(kind, kind)
+        related = "-" if kind.startswith("tree") else clock
+        candidates = [key for key in arcs if key[0] == table_kind and key[1] == port and key[3] == edge
+                      and (related == "-" or key[2] == related)]
+        if not candidates:
+            entry["bad"].append(f"{kind} {port} {edge} to {clock}: the block has {value:.4f} ns, the view no arc")
             continue
-        if key not in expected:
-            entry["bad"].append(f"{kind} {port} {edge} to {clock}: the view has {arcs[key]:.4f} ns, "
-                                f"the block no such path")
-            continue
-        entry["arcs"] += 1
-        for value, where in expected[key]:
-            difference = arcs[key] - value
-            if not entry["at"] or abs(difference) > abs(entry["worst"]):
-                entry["worst"], entry["at"] = difference, f"{kind} {port} {edge}"
-            if abs(difference) > TOLERANCE_NS:
-                entry["bad"].append(f"{kind} {port} {edge} to {clock}: the view has {arcs[key]:.4f} ns, "
-                                    f"the block {value:.4f} ns ({where})")
-    for group in ("setup", "hold", "clock-to-output", "clock tree"):
+        seen.update(candidates)
+        readings = [table.at({"related_pin_transition": clock_transition,
+                              "constrained_pin_transition": data_transition,
+                              "input_net_transition": clock_transition,
+                              "total_output_net_capacitance": load})
+                    for key in candidates for table in arcs[key]]
+        reading = min(readings) if kind.endswith("_min") else max(readings)
+        difference = reading - value
+        tolerance = TOLERANCE_NS + (TRANSITION_TOLERANCE * value if group == "output transition" else 0.0)
+        entry["figures"] += 1
+        if not entry["at"] or abs(difference) > abs(entry["worst"]):
+            entry["worst"], entry["at"] = difference, f"{kind} {port} {edge} at {conditions}"
+        if abs(difference) > tolerance:
+            entry["bad"].append(f"{kind} {port} {edge} to {clock} at {conditions}: the view reads {reading:.4f} ns, "
+                                f"the block {value:.4f} ns ({where})")
+    for key in sorted(set(arcs) - seen):
+        if not key[0].startswith("other"):
+            group = {"output": "clock-to-output", "transition": "output transition"}.get(key[0], groups.get(key[0]))
+            summary.setdefault(group, {"figures": 0, "worst": 0.0, "at": "", "bad": []})["bad"].append(
+                f"{key[0]} {key[1]} {key[3]} to {key[2]}: the view has an arc, the block no such path")
+    for group in ("setup", "hold", "clock-to-output", "output transition", "clock tree"):
         entry = summary.get(group)
         if entry is None:
             report(False, f"{label}: no {group} arc and no {group} figure")
             continue
         for line in entry["bad"][:10]:
-            report(False, f"{label}: {line}")
+            report(False, f"{label}: {group} {line}")
         if len(entry["bad"]) > 10:
-            report(False, f"{label}: {len(entry['bad']) - 10} more {group} arcs differ")
+            report(False, f"{label}: {len(entry['bad']) - 10} more {group} figures differ")
         if not entry["bad"]:
-            report(entry["arcs"] > 0,
-                   f"{label}: {entry['arcs']} {group} arcs (rise and fall apart) within {TOLERANCE_NS * 1000:.0f} ps of the block's, "
-                   f"worst {entry['worst'] * 1000:+.1f} ps ({entry['at']})")
-
-    # what the constraints' derates add, which the view leaves to the chip's analysis
-    derated = {}
-    for kind, conditions, port, clock, edge, value, where in records:
-        if conditions == "derated" and kind in ("setup", "hold", "output_max", "output_min"):
-            key = ("output" if kind.startswith("output") else kind, port, clock, edge)
-            if key in arcs:
-                difference = value - arcs[key]
-                if kind not in derated or abs(difference) > abs(derated[kind][0]):
-                    derated[kind] = (difference, f"{port} {edge}")
-    note(f"{label}: with the constraints' derates the block's own figures differ from the view by "
-         + ", ".join(f"{difference * 1000:+.0f} ps at {kind} ({where})"
-                     for kind, (difference, where) in sorted(derated.items())))
+            report(entry["figures"] > 0,
+                   f"{label}: {group} at {' and '.join(points)}, {entry['figures']} figures (rise and fall apart) "
+                   f"within {TOLERANCE_NS * 1000:.0f} ps"
+                   + (f" and {TRANSITION_TOLERANCE * 100:g}%" if group == "output transition" else "")
+                   + f" of the block's derated timing, worst {entry['worst'] * 1000:+.1f} ps ({entry['at']})")
 
 
-def mutate_lef(lef_path, layout, work):
-    lines = read_text(lef_path).splitlines(keepends=True)
-    die = layout["die"]
-    west = sorted(name for name, pin in layout["pins"].items()
-                  if name not in SUPPLIES and edge_of(pin["shapes"][0][1], die) == "west")
-    if not west:
-        raise Unreadable("self-test: no pin on the west edge")
-    name = west[0]
-    inside = False
-    for number, line in enumerate(lines):
-        words = line.split()
-        if words[:2] == ["PIN", name]:
-            inside = True
-        elif inside and words[:1] == ["RECT"]:
-            x0, y0, x1, y1 = (float(value) for value in words[1:5])
-            lines[number] = line.replace(" ".join(words[1:5]),
-                                         f"{die[2] - (x1 - x0):g} {y0:g} {die[2]:g} {y1:g}")
-            break
-    moved = Path(work) / "sws_pin_moved.lef"
-    moved.write_text("".join(lines))
-    print(f"self-test: {name} moved from the west edge to the east edge in {moved}")
-    return moved
+LIBERTY_MUTATIONS = ("arc", "underated", "supply-signal")
 
 
-def mutate_liberty(liberty_path, work):
+def mutate_liberty(kind, liberty_path, work, underated):
+    if kind == "underated":
+        if not underated:
+            raise Unreadable("self-test: no Liberty without the derates given (--underated)")
+        print(f"self-test: the view replaced by OpenSTA's own model without the derates, {underated}")
+        return Path(underated)
     text = read_text(liberty_path)
-    match = re.search(r'pin\("(\w+)"\)\s*\{[^{}]*timing\(\)\s*\{[^{}]*timing_type : setup_rising;\s*'
-                      r'rise_constraint\(scalar\)\s*\{\s*values\("(-?[0-9.]+)"\)', text)
-    if not match:
-        raise Unreadable("self-test: no setup arc to change")
-    changed = f"{float(match.group(2)) + 0.1:.5f}"
-    start, end = match.span(2)
-    copy = Path(work) / (Path(liberty_path).stem + "_arc_changed.lib")
+    if kind == "arc":
+        match = re.search(r'pin \(([^)]+)\) \{[^{}]*timing \(\) \{[^{}]*timing_type : setup_rising;\s*'
+                          r'rise_constraint \(\w+\) \{\s*values\(((?:[^;])*)\);', text)
+        if not match:
+            raise Unreadable("self-test: no setup arc to change")
+        changed = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + 0.1:.5f}", match.group(2))
+        start, end = match.span(2)
+        print(f"self-test: setup of {match.group(1)} rise 0.1 ns later in every entry of its table")
+    else:
+        match = re.search(r"pg_pin \(VDD\) \{[^{}]*\}", text)
+        if not match:
+            raise Unreadable("self-test: no power pin VDD to change")
+        changed = "pin (VDD) {\n      direction : input;\n      capacitance : 0;\n    }"
+        start, end = match.span(0)
+        print("self-test: VDD written as an input pin")
+    copy = Path(work) / (Path(liberty_path).stem + f"_{kind}.lib")
     copy.write_text(text[:start] + changed + text[end:])
-    print(f"self-test: setup of {match.group(1)} rise changed from {match.group(2)} to {changed} ns in {copy}")
     return copy
 
 
@@ -514,7 +461,10 @@ def main():
     parser.add_argument("--layout", required=True, help="facts of scripts/layout_facts.tcl")
     parser.add_argument("--timing", nargs=4, action="append", default=[],
                         metavar=("MODE", "CORNER", "LIBERTY", "FACTS"), help="facts of scripts/port_timing.tcl")
-    parser.add_argument("--mutate", choices=["pin-edge", "arc"], help="self-test on a deliberately wrong copy")
+    parser.add_argument("--mutate", choices=[*LEF_MUTATIONS, *LIBERTY_MUTATIONS], help="self-test on a deliberately wrong copy")
+    parser.add_argument("--max-transition", type=float, required=True,
+                        help="the block's own transition limit, ns, which the views' limits keep")
+    parser.add_argument("--underated", help="a Liberty view without the derates, for the self-test")
     parser.add_argument("--work", default="build/checks/views")
     arguments = parser.parse_args()
     try:
@@ -523,13 +473,14 @@ def main():
         timings = arguments.timing
         if arguments.mutate:
             Path(arguments.work).mkdir(parents=True, exist_ok=True)
-            if arguments.mutate == "pin-edge":
-                lef_path = mutate_lef(lef_path, layout, arguments.work)
+            if arguments.mutate in LEF_MUTATIONS:
+                lef_path = mutate_lef(arguments.mutate, lef_path, layout, arguments.work)
             else:
                 if not timings:
                     raise Unreadable("self-test: no Liberty view given")
                 first = timings[0]
-                timings = [[*first[:2], str(mutate_liberty(first[2], arguments.work)), first[3]]] + timings[1:]
+                changed = mutate_liberty(arguments.mutate, first[2], arguments.work, arguments.underated)
+                timings = [[*first[:2], str(changed), first[3]]] + timings[1:]
     except Unreadable as error:
         report(False, str(error))
         return 1
@@ -543,9 +494,10 @@ def main():
         try:
             if corner not in CORNERS:
                 raise Unreadable(f"unknown corner {corner}")
-            check_liberty(mode, corner, liberty, facts, layout)
+            check_liberty(mode, corner, liberty, facts, layout, arguments.max_transition)
         except Unreadable as error:
             report(False, str(error))
+    failures = view_report.failures
     print(f"{'FAIL' if failures else 'PASS'} views: {failures} failures")
     return 1 if failures else 0
 
