@@ -10,11 +10,13 @@ and on ``ring_clk`` at 20 MHz, asynchronous to each other. What is seen at the
 ports is specified in the interface specification, and the design in the
 specification.
 
-The block is signed off. The figures below are those of route-22, the layout of
-release 1.0 built by ``make signoff`` from a clean checkout, and of its sign-off
-run signoff-8. Each table names the run or command behind its figures. A figure
-that depends on the layout stands in one table row only, so that it is
-refreshed from a new layout by editing that row.
+The block is signed off. Release 1.0.1 keeps the layout of release 1.0 and
+corrects its views. Its release run route-23, built by ``make signoff`` from a
+clean checkout, reproduced route-22's layout exactly, so the layout's figures
+below are those of route-22 and its sign-off run signoff-8, and the views'
+figures are those of route-23. Each table names the run or command behind its
+figures. A figure that depends on the layout stands in one table row only, so
+that it is refreshed from a new layout by editing that row.
 
 Outline and layers
 ==================
@@ -40,8 +42,9 @@ Outline and layers
      - no shape of the block, free for the chip grid and chip routing
      - signoff-8 (0 um of wire)
    * - LEF obstructions
-     - the whole die on each of Metal1 to TopMetal1
-     - make views on route-22
+     - the whole die on each of Metal1 to TopMetal1, less each pin shape grown by
+       its layer's spacing
+     - make views in route-23
 
 The outline is fixed at RTL freeze (specification, section Outline). The chip
 can route over the block on TopMetal2 only.
@@ -214,6 +217,17 @@ The clock gates hold off 46.0% of the ``clk`` edges of the flops in this run
 (``scripts/clock_gating.py`` on signoff-8). The simulation has no cell delays,
 so glitch power is left out, and the output stream was never held long enough
 to raise the hold enable.
+
+Decoupling capacitance
+----------------------
+
+The block holds no decoupling capacitance cells. Its rows are filled with
+``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, because decap cells broke the
+Metal1 spacing rule M1.b next to some cells (``flow/config.mk``). The only
+decoupling inside the block is that of its cells, wires and SRAMs. Dynamic IR
+drop has not been analysed. The chip must budget the block's switching current,
+chiefly the clock network's 30.49 mW of the workload figure at 143 MHz, with
+decoupling of its own near the block.
 
 Clocks
 ======
@@ -555,7 +569,7 @@ Views
 ``make views`` builds every view in ``build/views`` from the final database of
 the flow variant ``eco`` and from sign-off's own extraction of it
 (``signoff run --only parasitics``). ``make signoff`` builds them ahead of the
-sign-off run.
+sign-off run, with ``NUM_CORES`` jobs side by side.
 
 .. list-table::
    :header-rows: 1
@@ -569,13 +583,15 @@ sign-off run.
      - copy of the variant's ``6_final.gds``
    * - LEF abstract
      - ``sws.lef``
-     - ``flow/abstract.tcl``, ``write_abstract_lef -bloat_occupied_layers``
+     - ``flow/abstract.tcl`` (``write_abstract_lef -bloat_occupied_layers``),
+       then ``flow/abstract_lef.py``, which adds the antenna data and cuts the
+       obstructions back around the pins
    * - Liberty, ``func`` and ``shift`` at slow (1.08 V, 125 C) and fast
        (1.32 V, -40 C)
      - ``sws_func_slow_1p08V_125C.lib`` and the three like it
-     - ``flow/timing_model.tcl``, ``write_timing_model`` with propagated
-       clocks, one session for each mode and corner with that corner's
-       extraction
+     - ``flow/liberty_view.py`` from the block's own port timing
+       (``scripts/port_timing.tcl``), with propagated clocks, that corner's
+       extraction and only that corner loaded
    * - scan-inserted netlist
      - ``sws.v``
      - copy of the variant's ``6_final.v``
@@ -587,54 +603,137 @@ sign-off run.
      - ``flow/handoff_sdc.tcl``, the mode's constraints with every budget's
        reference register resolved at the slow corner
 
-``make check-views`` compares the LEF's size, pins, edges, layers and
-obstructions with the database, and each Liberty view's setup, hold,
-clock-to-output and clock-tree arcs with the block timed in its mode at its
-corner, within 10 ps. ``make check-views-selftest`` must see it fail on a pin
-moved to another edge and on a setup arc shifted by 0.1 ns. ``make
-views-commit`` copies the LEF and Liberty views into ``views/`` and regenerates
-the pin table of section Pins. The committed views are those of route-20, and
-sign-off's rebuilt check held them to route-22's fresh build in signoff-8.
+Liberty
+-------
+
+Each Liberty view states the block's port timing as sign-off times it, with
+the constraints' 5% derates on cell and net delays. Clock uncertainty is left
+to the chip's constraints and is not in the arcs. The block is timed at each
+point of the tables below in a session of its own, with each port driven by the
+stated transition and each output loaded by the stated capacitance, and the
+constraints' driving cells removed, since the chip times its own drivers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - table
+     - index
+     - points
+   * - setup and hold (``setup_rising``, ``hold_rising``)
+     - clock pin transition by data pin transition
+     - 0.03, 0.1, 0.25, 0.5 ns by 0.02, 0.05, 0.1, 0.2, 0.4, 0.7, 1.0 ns
+   * - clock to output and output transition (``rising_edge``)
+     - clock pin transition by output load
+     - 0.03, 0.1, 0.25, 0.5 ns by 0.001, 0.005, 0.015, 0.04, 0.08, 0.15,
+       0.3 pF
+   * - clock tree (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - clock pin transition
+     - 0.03, 0.1, 0.25, 0.5 ns
+
+A setup arc is the late data path less the early capture clock latency plus the
+register's setup time, and a hold arc the late capture clock latency less the
+early data path plus the hold time, so the arcs already hold the block's
+on-chip variation. Each output has two ``rising_edge`` arcs, the latest arrival
+with the late derate in mode ``late`` and the earliest with the early derate in
+mode ``early`` of the mode definition ``ocv``. Both modes are active unless a
+mode is set, so a timer takes the first for setup at the chip's capture
+registers and the second for hold. Two arcs that no mode or condition tells
+apart are merged into one by OpenSTA, which then loses the early arc.
+
+The chip must time the block with propagated clocks and keep its own derates
+off the block's arcs, for example
+``set_timing_derate -early -cell_delay 1.0 [get_lib_cells */sws]`` and the same
+with ``-late``. Otherwise the chip's derates apply a second time to delays that
+already carry them. No mode of ``ocv`` may be set on the block.
+
+VDD and VSS are ``pg_pin`` groups, primary power and primary ground, with a
+``voltage_map`` at the corner's voltage, and every signal pin names them as its
+related power and ground pins. Each data input has a ``max_transition`` of
+1.0 ns, the block's own transition limit from the flow's constraints, and each
+clock pin one of 0.5 ns, the top of the clock transition index. Each output has
+a ``max_capacitance`` that keeps its transition within 1.0 ns, capped at the
+0.3 pF top of the load index. The input capacitance is the port net's pin and
+wire capacitance in the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - corner
+     - output ``max_capacitance``
+     - leakage (``cell_leakage_power``)
+   * - slow, 1.08 V, 125 C
+     - 0.117 to 0.300 pF
+     - 69.33 uW in ``func``, 69.22 uW in ``shift``
+   * - fast, 1.32 V, -40 C
+     - 0.300 pF on every output
+     - 32.43 uW in ``func``, 32.40 uW in ``shift``
+
+The figures come from the committed views of views-1, which the release run
+route-23 rebuilt unchanged. The leakage is that of the final layout at the
+timer's default state probabilities. The dynamic power is not in the views.
+The workload figure of section Workload power, 66.43 mW at typical, is the one
+to budget, and its activity comes from the testbench's workload run simulated
+on the final netlist.
+
+LEF abstract
+------------
+
+Every signal pin carries its antenna data as LEF 5.8 states it, ahead of its
+``PORT``: ``ANTENNAMODEL OXIDE1``, ``ANTENNAGATEAREA`` (the gate area of every
+cell input on the pin's net, from the cells' own abstracts), ``ANTENNADIFFAREA``
+(the driver's diffusion and that of any ``sg13g2_antennanp`` diode on the net),
+and ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` for each layer of
+the block's own wire from the pin to its cells. A zero area is left out, as in
+the kit's own abstracts. The largest areas are 1.45 um2 of gate on ``clk``,
+2.02 um2 of diffusion on ``ring_rst_n`` and 181.6 um2 of Metal4 on
+``scan_out[1]``.
+
+The obstructions cover Metal1 to TopMetal1 over the whole die except around
+each pin shape, where the pin's layer is cut back by that layer's spacing at
+the pin's width (Metal2 and Metal3 0.21 um, TopMetal1 1.64 um). No obstruction
+overlaps or touches a pin. TopMetal2 is neither obstructed nor used.
+
+Checks of the views
+-------------------
+
+``make check-views`` holds the LEF to the database: size, pins, edges, layers,
+supplies, antenna data within 0.5% or 0.01 um2 of the areas that it computes
+from the database and the kit's cell abstracts, each pin's clearance to every
+obstruction, and the obstructions' coverage of the rest of the die. It holds
+each Liberty view to the block timed again in its mode at its corner, at a point
+between the tables' steps (0.15 ns clock and 0.08 ns data transition, 25 fF)
+and at the view's own limits (every input at its ``max_transition``, every
+output at its ``max_capacitance``). Setup, hold, clock-to-output, output
+transition and clock tree arcs must read within 10 ps of the block's derated
+figures (transitions within 10 ps and 3%), the input capacitance within
+0.5 fF, the leakage within 0.5%, and the block must have no transition or
+capacitance violation at the limits. It also checks the supplies, the related
+supply pins and the two modes of each output. ``make check-views-selftest``
+must see it fail on a pin moved to another edge, a LEF without antenna data, an
+obstruction over a pin, a setup table 0.1 ns off, OpenSTA's own model of the
+block without the derates (``write_timing_model``), and VDD written as a
+signal pin.
+
+``make views-commit`` copies the LEF and Liberty views into ``views/`` and
+regenerates the pin table of section Pins. Sign-off's rebuilt check holds the
+committed views to a fresh build.
 
 Limits of the views
 -------------------
 
-``write_timing_model`` leaves out the constraints' 5% OCV derates. Timed with
-them, the block's inputs need more setup and hold than the Liberty views state,
-by up to the margins below. The chip must apply its own derates and keep these
-margins at the block's inputs.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - corner
-     - setup
-     - hold
-     - source
-   * - slow, 1.08 V, 125 C
-     - 310 ps
-     - 173 ps
-     - make check-views in route-22
-   * - fast, 1.32 V, -40 C
-     - 126 ps
-     - 74 ps
-     - make check-views in route-22
-
-The models are written from constraints that drive each data input with
-``sg13g2_buf_2``, and that cell stays in them. A chip timer that times its own
-driver as well counts a driver twice, about 30 ps (estimated, not measured). The
-clock pins have no driving cell in the models.
-
-The arcs include the block's clock tree from the clock pins, which the models
-also carry as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The chip
-must time the views with propagated clocks.
-
-The abstract's obstructions cover the whole die on Metal1 to TopMetal1, and the
-LEF carries no antenna data.
+The tables extrapolate beyond their indices. A clock transition above 0.5 ns
+or a data transition above 1.0 ns is over the pins' stated limits.
 
 The fast views time the SRAMs with the kit's 1.32 V, -55 C library, the only
 fast SRAM corner of the flow platform.
+
+``m_axis_tdata[63:62]`` are tied to 0 inside the block, so they have no timing
+arc, and the transition of their tie cell is not stated.
+
+The views have been read by OpenSTA and OpenROAD only. How another timer treats
+the mode definition ``ocv`` has not been tried.
 
 Not checked
 ===========
@@ -651,15 +750,16 @@ Not checked
 - Flat timing of the block with the chip has not been run. The block is timed
   alone against its port budgets.
 - The capture mode is not timed.
-- The LEF has no antenna data, so the chip router cannot check antennas at the
-  block's pins. The block's own antenna check passes (signoff-8). The chip should
-  place an antenna diode beside each chip gate that a block output drives and
-  beside each block input's chip-side net, and check its GDS with the kit's
-  antenna deck.
+- Dynamic IR drop has not been analysed, and the block has no decap cells
+  (section Decoupling capacitance).
+- No antenna check across the block's pins has been run at the chip. The block's
+  own antenna check passes (signoff-8), and the LEF states each pin's antenna
+  data for the chip's router.
 - The hand-off SDC resolves each budget's reference register at the slow corner.
   At the fast corner sign-off picked another register on eco-2 (signoff-6), and
   the difference between their arrivals has not been measured.
-- The abstract has not been read by a chip-level placer or router.
+- The abstract has been read back by OpenROAD's LEF reader, without a warning,
+  but not by a chip-level placer or router.
 
 Open items
 ==========
@@ -675,9 +775,9 @@ Open items
        (PDN-0179), so the Metal1 rails reach TopMetal1 only through the via
        stacks under the straps and set the drop. The drop is 0.069% of the rail
        (section Static IR drop).
-   * - views
-     - The Liberty views leave out the 5% derates, by the margins of section
-       Limits of the views, and count the data inputs' driving cell.
+   * - decoupling
+     - The block has no decap cells, and its dynamic IR drop has not been
+       analysed (section Decoupling capacitance).
    * - chip-level checks
      - flat timing with the chip, a sparser chip grid and the abstract in the
        chip's router, as listed in section Not checked

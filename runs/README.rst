@@ -479,6 +479,15 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      - 0 (main deck)
      - 890,128
      - signoff-8.rst
+   * - views-1
+     - views of release 1.0.1 on route-22's database at 2564ad4: derated Liberty tables, supply pins, limits, leakage, LEF antenna data and pin cut-outs; make check-views and its self-test pass
+     -
+     -
+     -
+     -
+     -
+     - 890,128
+     - views-1.rst
 
 .. image:: route.png
 
