@@ -488,10 +488,37 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      -
      - 890,128
      - views-1.rst
+   * - route-23
+     - release run of 1.0.1: make signoff at 2564ad4 from a clean checkout, six threads; reproduces route-22 exactly (DEF, database and netlist byte for byte, GDS geometry), views rebuilt equal to the committed ones
+     - +0.100
+     - 0.000
+     - 0.080 (fast)
+     - 0
+     - 0
+     - 890,128
+     - signoff-9.rst
+   * - signoff-9
+     - sign-off of route-23 with --record: SIGNOFF PASS, 30 checks passed, runs/signoff.csv unchanged; every own check passes, the views check among them
+     - +0.0997
+     - 0.000
+     - 0.080 (fast)
+     -
+     - 0 (main deck)
+     - 890,128
+     - signoff-9.rst
+   * - release-2
+     - signoff run --release on route-23's build: SIGNOFF PASS, 31 checks passed, record compared with runs/signoff.csv
+     - +0.0997
+     - 0.000
+     - 0.080 (fast)
+     -
+     - 0 (main deck)
+     - 890,128
+     - signoff-9.rst
 
 .. image:: route.png
 
-``route.png`` is route-20's routed layout, which route-22 reproduced, written by
+``route.png`` is route-20's routed layout, which route-22 and route-23 reproduced, written by
 ``flow/route_image.tcl`` and reduced to 64 colours. ``place.png`` is the placement of place-7.
 
 ``cell-breakdown.rst`` is not a flow run. It counts the placed cells of eco-2 and of route-20 by origin with
