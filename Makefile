@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-# the flow repeats exactly only at a fixed thread count, and the committed views were built at six
-NUM_CORES ?= 6
+# the flow repeats exactly only at a fixed thread count, and the committed views were built at eight
+NUM_CORES ?= 8
 SHELL := /bin/bash
 SIGNOFF ?= signoff
 
@@ -22,12 +22,12 @@ SDC := flow/sws_flow.sdc flow/sws_func.sdc flow/sws_interfaces.sdc
 SYNTH_INPUTS := design.json $(RTL) flow/config.mk $(SDC)
 FLOORPLAN_INPUTS := flow/set_rc.tcl flow/floorplan.py flow/floorplan.toml flow/post_floorplan.tcl flow/macro_place.tcl \
 	flow/make_tracks.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
-PLACE_INPUTS := flow/rebuffer_chains.tcl flow/scan_stitch.tcl flow/io_constraints.tcl flow/pre_detail_place.tcl \
+PLACE_INPUTS := flow/rebuffer_chains.tcl flow/scan_stitch.tcl flow/share_ties.tcl flow/io_constraints.tcl flow/pre_detail_place.tcl \
 	flow/post_place.tcl flow/place_image.tcl
 CTS_INPUTS := flow/cts.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_report.tcl
-ROUTE_INPUTS := flow/fastroute.tcl
+ROUTE_INPUTS := flow/fastroute.tcl flow/decap.tcl
 FINISH_INPUTS := flow/final_corners.tcl flow/route_image.tcl
-ECO_INPUTS := flow/eco.tcl flow/final_corners.tcl
+ECO_INPUTS := flow/eco.tcl flow/final_corners.tcl flow/decap.tcl
 
 .PHONY: all synth floorplan place cts route finish eco early check-floorplan check-floorplan-selftest bench bench-selftest ci \
 	signoff signoff-checks clean FORCE

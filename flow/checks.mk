@@ -12,7 +12,7 @@ OPENROAD_CHECK = openroad -no_init -exit -threads 4
 
 .PHONY: check-scan check-scan-selftest check-four-state check-four-state-selftest check-clock-tree \
 	check-clock-tree-selftest check-critical-paths check-critical-paths-selftest checks selftests \
-	cell-breakdown cell-breakdown-selftest
+	cell-breakdown cell-breakdown-selftest clock-power
 
 SIGNOFF_CHECKS = checks selftests
 
@@ -110,3 +110,12 @@ cell-breakdown-selftest:
 	fi
 	@grep -q 'max_cap\|load_slew' $(CHECKS)/cell_breakdown_bad.log || { echo "cell_breakdown.tcl failed, but not on the repair buffers"; exit 1; }
 	@echo "cell_breakdown.tcl failed as it should:"; grep '^FAIL\|^unclassified' $(CHECKS)/cell_breakdown_bad.log
+
+# clock network power by component at the typical corner, a record and not a sign-off check
+# It takes the activity of a sign-off run's workload and, without POWER_SPEF, placement estimates.
+POWER_DB ?= $(LATEST_DB)
+POWER_ACTIVITY ?= build/signoff/sws/activity/activity.tcl
+POWER_SPEF ?=
+clock-power:
+	@test -n "$(POWER_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
+	POWER_DB=$(POWER_DB) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) $(OPENROAD_CHECK) scripts/clock_power.tcl

@@ -2,7 +2,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # hooks run inside a procedure, so the procedures below read globals
 set ::clock_buffer_cell sg13g2_buf_16
-set cts_flags {-sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # floorplan landmarks
@@ -44,7 +43,6 @@ foreach term [$clock_net getITerms] {
     lappend registers $term
   }
 }
-set gated_nets [lmap gate $gates {[$gate findITerm GCLK] getNet}]
 utl::info FLW 1 "clk: [llength $gates] clock gates, [llength $registers] ungated registers, [llength $macro_pins] macro clock pins"
 
 proc clock_location {term} {
@@ -52,16 +50,21 @@ proc clock_location {term} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc add_clock_buffer {name x y input_net} {
+proc new_clock_buffer {name x y master} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer_cell] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $output_net
-  return $output_net
+  return $inst
+}
+
+proc add_clock_buffer {name x y input_net} {
+  set inst [new_clock_buffer $name $x $y $::clock_buffer_cell]
+  [$inst findITerm A] connect $input_net
+  return [[$inst findITerm X] getNet]
 }
 
 # every sink below a net, through buffers and clock gates, with the latest arrival
@@ -99,23 +102,6 @@ proc arrival_range {terms} {
   return [list $early $late]
 }
 
-# trees below the clock gates
-# They are built first, so that the depth of each gated domain is known when its gate is tapped.
-# Long-wire repair is left out here, because it would buffer the clk net that the trunk replaces.
-clock_tree_synthesis {*}[lrange $cts_flags 0 end-1] -clk_nets [join [lmap net $gated_nets {$net getName}] " "]
-# A second run in one session fails its characterization (CTS-0065) unless the settings are
-# reset, and after the reset its dummy loads crash it, so later runs go without them.
-reset_cts_config
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set domain_delay [dict create]
-foreach gate $gates {
-  set output_arrival [get_property [get_pins [[$gate findITerm GCLK] getName]] arrival_max_rise]
-  lassign [arrival_range [sinks_below [[$gate findITerm GCLK] getNet]]] early late
-  dict set domain_delay [$gate getName] [expr {$late - $output_arrival}]
-}
-set longest_domain [tcl::mathfunc::max {*}[dict values $domain_delay]]
-
 # trunk from the clk port to the centre of the band
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set start_x [expr {max([$core xMin], ([$port_box xMin] + [$port_box xMax]) / 2)}]
@@ -131,20 +117,15 @@ for {set step 1} {$step < $segments} {incr step} {
 }
 set centre_net [add_clock_buffer clk_centre $centre_x $centre_y $net]
 
-# spread to the two halves, then to the quadrants of the band and the SRAM rows
-# Each half has a north and a south buffer side by side. One buffer a half drove nine loads and
-# 0.43 pF at 0.36 ns on route-13, and the ECO then split it on the deepest branch.
+# spread from the centre to the four quadrants of the band
 set nodes [dict create centre [list $centre_x $centre_y $centre_net]]
 foreach {side sign} {west -1 east 1} {
-  set side_x [expr {$centre_x + $sign * $quarter_width}]
+  set quadrant_x [expr {$centre_x + $sign * $quarter_width}]
   foreach {row row_sign} {north 1 south -1} {
     set quadrant [string index $row 0][string index $side 0]
-    set side_y [expr {$centre_y + $row_sign * 5 * $dbu}]
-    set side_net [add_clock_buffer clk_${side}_$row $side_x $side_y $centre_net]
-    dict set nodes side_$quadrant [list $side_x $side_y $side_net]
     set quadrant_y [expr {$centre_y + $row_sign * $quarter_height}]
-    set quadrant_net [add_clock_buffer clk_quadrant_$quadrant $side_x $quadrant_y $side_net]
-    dict set nodes $quadrant [list $side_x $quadrant_y $quadrant_net]
+    set quadrant_net [add_clock_buffer clk_quadrant_$quadrant $quadrant_x $quadrant_y $centre_net]
+    dict set nodes $quadrant [list $quadrant_x $quadrant_y $quadrant_net]
   }
 }
 
@@ -153,109 +134,137 @@ proc quadrant_of {x y} {
   return [expr {$y > $centre_y ? "n" : "s"}][expr {$x > $centre_x ? "e" : "w"}]
 }
 
-# SRAM rows, one tap for the macros on each side of each row
-set row_pins [dict create]
+# groups of at most a given size, halving each set across its longer side
+proc split_items {items count} {
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$x_span >= $y_span ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lsort -index 0 $items]]
+  set first [expr {$count / 2}]
+  set cut [expr {[llength $items] * $first / $count}]
+  return [concat [split_items [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_items [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+proc centre_of {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+proc term_item {term} {
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst [$term getInst]
+  if {[$inst isBlock]} {
+    set macro [$inst getBBox]
+    set offset [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set y [expr {$y > [lindex $::clock_centre 1] ? [$macro yMin] - $offset : [$macro yMax] + $offset}]
+  }
+  return [list [$term getName] $x $y $term]
+}
+
+proc inst_item {inst} {
+  set box [$inst getBBox]
+  return [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst findITerm A]]
+}
+
+# one buffer for each group, driving the group's pins
+proc buffer_groups {level items size master} {
+  set buffers {}
+  foreach group [split_items $items [expr {int(ceil(double([llength $items]) / $size))}]] {
+    lassign [centre_of $group] x y
+    set inst [new_clock_buffer clk_${level}_[incr ::clock_buffer_count($level)] $x $y $master]
+    set net [[$inst findITerm X] getNet]
+    foreach item $group {
+      set term [lindex $item 3]
+      $term disconnect
+      $term connect $net
+    }
+    lappend buffers $inst
+  }
+  return $buffers
+}
+
+# A domain is a root buffer, mid buffers and leaf buffers above its sinks, so that every sink of
+# clk is the same number of stages from its clock gate or tap.
+proc build_domain {sinks leaf_size root_x root_y} {
+  set leaves [buffer_groups leaf [lmap term $sinks {term_item $term}] $leaf_size sg13g2_buf_2]
+  set mids [buffer_groups mid [lmap inst $leaves {inst_item $inst}] 8 sg13g2_buf_4]
+  set root [new_clock_buffer clk_root_[incr ::clock_buffer_count(root)] $root_x $root_y sg13g2_buf_4]
+  foreach mid $mids {
+    [$mid findITerm A] connect [[$root findITerm X] getNet]
+  }
+  lappend ::sized_clock_buffers {*}$leaves {*}$mids $root
+  return $root
+}
+set ::sized_clock_buffers {}
+array set ::clock_buffer_count {leaf 0 mid 0 root 0}
+
+# gated domains, each gate moved to the centre of its sinks with its root beside it
+set entries {}
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach term [$gate_net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend sinks $term
+    }
+  }
+  lassign [centre_of [lmap term $sinks {term_item $term}]] x y
+  set width [[$gate getMaster] getWidth]
+  $gate setLocation [expr {int($x) - $width}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+  set root [build_domain $sinks 8 [expr {$x + $width / 2}] $y]
+  [$root findITerm A] connect $gate_net
+  lappend entries [$gate findITerm CLK]
+}
+
+# ungated registers in domains of up to 64 by place, and one domain for each SRAM row half
+foreach group [split_items [lmap term $registers {term_item $term}] [expr {int(ceil([llength $registers] / 64.0))}]] {
+  lassign [centre_of $group] x y
+  set root [build_domain [lmap item $group {lindex $item 3}] 8 $x $y]
+  lappend entries [$root findITerm A]
+}
+set macro_groups [dict create]
 foreach term $macro_pins {
   lassign [clock_location $term] x y
-  dict lappend row_pins [quadrant_of $x $y] $term
+  dict lappend macro_groups [quadrant_of $x $y] $term
 }
-set tap_nets {}
-dict for {quadrant terms} $row_pins {
-  set x 0
-  foreach term $terms {
-    set x [expr {$x + [lindex [clock_location $term] 0]}]
-  }
-  set x [expr {$x / [llength $terms]}]
-  set y [expr {[string index $quadrant 0] eq "n" ? $band_top - 10 * $dbu : $band_bottom + 10 * $dbu}]
-  set row_net [add_clock_buffer clk_row_$quadrant $x $y [lindex [dict get $nodes $quadrant] 2]]
-  foreach term $terms {
+dict for {quadrant terms} $macro_groups {
+  lassign [centre_of [lmap term $terms {term_item $term}]] x y
+  set root [build_domain $terms 1 $x $y]
+  lappend entries [$root findITerm A]
+}
+foreach term $entries {
+  if {[$term getNet] ne "NULL"} {
     $term disconnect
-    $term connect $row_net
   }
-  lappend tap_nets $row_net
 }
 
-# ungated registers to a register tap on the node of their quadrant
-set register_nets [dict create]
-foreach term $registers {
+# entry taps on the quadrant nodes, up to seven nearby entries each
+set quadrant_entries [dict create]
+foreach term $entries {
   lassign [clock_location $term] x y
-  set quadrant [quadrant_of $x $y]
-  if {![dict exists $register_nets $quadrant]} {
-    lassign [dict get $nodes $quadrant] node_x node_y node_net
-    dict set register_nets $quadrant [add_clock_buffer clk_registers_$quadrant [expr {$node_x + 10 * $dbu}] $node_y $node_net]
-    lappend tap_nets [dict get $register_nets $quadrant]
-  }
-  $term disconnect
-  $term connect [dict get $register_nets $quadrant]
+  dict lappend quadrant_entries [quadrant_of $x $y] [term_item $term]
 }
-
-# Gates whose domain is as deep as a quadrant tap would add are fed straight from the
-# nearest node of the spread, because they set the insertion delay of the whole tree.
-set direct_threshold [expr {$longest_domain - 0.35}]
-set quadrant_gates [dict create]
-foreach gate $gates {
-  set term [$gate findITerm CLK]
-  lassign [clock_location $term] x y
-  if {[dict get $domain_delay [$gate getName]] < $direct_threshold} {
-    dict lappend quadrant_gates [quadrant_of $x $y] $gate
-    continue
-  }
-  # the nearest early node with room under the fanout limit
-  set best 1e18
-  foreach candidate {centre side_nw side_sw side_ne side_se} {
-    lassign [dict get $nodes $candidate] node_x node_y net
-    set loads [llength [lsearch -all [lmap load [$net getITerms] {$load isInputSignal}] 1]]
-    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
-    if {$loads < 8 && $distance < $best} {
-      set best $distance
-      set node $candidate
-    }
-  }
-  utl::info FLW 2 "[$gate getName] fed from the $node node"
-  $term disconnect
-  $term connect [lindex [dict get $nodes $node] 2]
-}
-
-# gate taps on the side nodes, up to seven nearby gates each
-# The registers and SRAMs wait for the gated domains anyway, so their taps sit one stage
-# further down, on the quadrant nodes, and the gates take the earlier side nodes.
-set tap_size 7
-dict for {quadrant members} $quadrant_gates {
-  set side side_$quadrant
-  lassign [dict get $nodes $quadrant] node_x node_y
-  set taps [expr {int(ceil(double([llength $members]) / $tap_size))}]
-  set per_tap [expr {int(ceil(double([llength $members]) / $taps))}]
-  for {set tap 0} {$tap < $taps} {incr tap} {
-    # seed with the gate farthest from the quadrant node, then take its nearest neighbours
-    set seed ""
-    set far -1
-    foreach gate $members {
-      lassign [clock_location [$gate findITerm CLK]] x y
-      set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
-      if {$distance > $far} {
-        set far $distance
-        set seed $gate
-      }
-    }
-    lassign [clock_location [$seed findITerm CLK]] seed_x seed_y
-    set ranked [lsort -real -index 1 [lmap gate $members {
-      lassign [clock_location [$gate findITerm CLK]] x y
-      list $gate [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
-    }]]
-    set group [lmap entry [lrange $ranked 0 [expr {$per_tap - 1}]] {lindex $entry 0}]
-    set members [lmap entry [lrange $ranked $per_tap end] {lindex $entry 0}]
-    set x 0
-    set y 0
-    foreach gate $group {
-      lassign [clock_location [$gate findITerm CLK]] gate_x gate_y
-      set x [expr {$x + $gate_x}]
-      set y [expr {$y + $gate_y}]
-    }
-    set tap_net [add_clock_buffer clk_gates_${quadrant}_$tap [expr {$x / [llength $group]}] \
-      [expr {$y / [llength $group]}] [lindex [dict get $nodes $side] 2]]
-    foreach gate $group {
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect $tap_net
+dict for {quadrant items} $quadrant_entries {
+  set tap 0
+  foreach group [split_items $items [expr {int(ceil([llength $items] / 7.0))}]] {
+    lassign [centre_of $group] x y
+    set tap_net [add_clock_buffer clk_tap_${quadrant}_[incr tap] $x $y [lindex [dict get $nodes $quadrant] 2]]
+    foreach item $group {
+      [lindex $item 3] connect $tap_net
     }
   }
 }
@@ -267,51 +276,85 @@ foreach node [dict keys $nodes] {
     utl::warn FLW 4 "$node node drives $loads loads"
   }
 }
+utl::info FLW 6 "[llength $entries] entries, $::clock_buffer_count(root) roots, $::clock_buffer_count(mid) mid buffers, $::clock_buffer_count(leaf) leaf buffers"
 
-# leaf trees below the register and SRAM taps
-clock_tree_synthesis {*}$cts_flags -dont_use_dummy_load -clk_nets [join [lmap net $tap_nets {$net getName}] " "]
-reset_cts_config
-
-# balance every branch by a chain of buffers at its entry pin
-# Gate clock pins, register taps and SRAM clock pins are aligned on the middle of their sink
-# arrivals. The second pass corrects the step delay assumed in the first.
-set entries [concat [lmap gate $gates {$gate findITerm CLK}] $macro_pins]
-dict for {quadrant net} $register_nets {
-  lappend entries [[$block findInst clk_registers_$quadrant] findITerm A]
+# each domain buffer at the smallest size whose loads see the slew target
+# Roots and mid buffers are held to a tighter slew than leaves, because the wide domains owe their
+# extra delay to them and every narrower domain would otherwise wait for it in a balancing chain.
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slew_targets {leaf 0.16 mid 0.10 root 0.10}
+set_propagated_clock [all_clocks]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach inst $::sized_clock_buffers {
+    set worst 0
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+      if {[$term isInputSignal]} {
+        set worst [expr {max($worst, [get_property [get_pins [$term getName]] slew_max])}]
+      }
+    }
+    set size [lsearch $sizes [[$inst getMaster] getName]]
+    set slew_target [dict get $slew_targets [lindex [split [$inst getName] _] 1]]
+    if {$worst > $slew_target && $size < [llength $sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [incr size]]]
+      incr resized
+    }
+  }
+  utl::info FLW 7 "sizing pass $pass: $resized buffers upsized"
+  if {$resized == 0} break
 }
-set step_delay 0.105
+foreach master $sizes {
+  set count [llength [lsearch -all [lmap inst $::sized_clock_buffers {[$inst getMaster] getName}] $master]]
+  utl::info FLW 8 "$master: $count domain buffers"
+}
+
+# balance the entries where the skew budget needs it
+# Each entry's sinks are brought towards the latest entry's middle by a chain of small buffers at
+# the entry pin, when they are more than a tolerance early. The target stays that of the first
+# pass, so that a chain that overshoots does not raise it, and the second pass uses the step delay
+# that the first one measured.
+set step_delay 0.115
+set tolerance 0.2
 set padding 0
+set chains [dict create]
 foreach pass {1 2} {
   estimate_parasitics -placement
   set middles [dict create]
   foreach entry $entries {
-    set inst [$entry getInst]
-    if {[$inst isBlock]} {
-      set sinks [list $entry]
-    } else {
-      set output [$inst findITerm X]
-      if {$output eq "NULL"} {
-        set output [$inst findITerm GCLK]
-      }
-      set sinks [sinks_below [$output getNet]]
+    set output [[$entry getInst] findITerm X]
+    if {$output eq "NULL"} {
+      set output [[$entry getInst] findITerm GCLK]
     }
-    lassign [arrival_range $sinks] early late
+    lassign [arrival_range [sinks_below [$output getNet]]] early late
     dict set middles $entry [expr {($early + $late) / 2}]
   }
-  set target [tcl::mathfunc::max {*}[dict values $middles]]
   if {$pass == 1} {
-    foreach {entry middle} [lrange [lsort -real -decreasing -stride 2 -index 1 $middles] 0 9] {
-      utl::info FLW 5 "latest branch [format %.3f $middle] ns at [$entry getName]"
+    set target [tcl::mathfunc::max {*}[dict values $middles]]
+  } else {
+    set steps {}
+    dict for {entry chain} $chains {
+      lassign $chain stages before
+      lappend steps [expr {([dict get $middles $entry] - $before) / $stages}]
+    }
+    if {[llength $steps]} {
+      set step_delay [expr {[tcl::mathfunc::max {*}$steps] > 0 ? [::tcl::mathop::+ {*}$steps] / [llength $steps] : $step_delay}]
     }
   }
+  set lowest [tcl::mathfunc::min {*}[dict values $middles]]
+  utl::info FLW 5 "balance pass $pass: entry middles [format %.3f $lowest] to [format %.3f [tcl::mathfunc::max {*}[dict values $middles]]] ns,\
+    target [format %.3f $target] ns, step [format %.3f $step_delay] ns"
   dict for {entry middle} $middles {
+    if {$target - $middle <= $tolerance} continue
     set stages [expr {int(round(($target - $middle) / $step_delay))}]
+    if {$stages == 0} continue
+    dict set chains $entry [list $stages $middle]
     lassign [clock_location $entry] x y
     for {set stage 0} {$stage < $stages} {incr stage} {
       set name clk_balance_[incr padding]
-      insert_buffer -buffer_cell $::clock_buffer_cell -load_pins [list [$entry getName]] \
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [$entry getName]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_out
     }
   }
-  utl::info FLW 3 "balance pass $pass: target [format %.3f $target] ns, $padding buffers so far"
+  utl::info FLW 3 "balance pass $pass: $padding buffers so far"
 }

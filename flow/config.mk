@@ -52,6 +52,9 @@ export PLACE_DENSITY = 0.60
 # extraction (route-13, route-19).
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+# The floorplan's tie repair gives every tied pin a tie cell of its own. Once the loads are
+# placed, up to eight loads within 40 um share one tie.
+export POST_GLOBAL_PLACE_TCL = flow/share_ties.tcl
 export PRE_DETAIL_PLACE_TCL = flow/pre_detail_place.tcl
 export PRE_IO_PLACEMENT_TCL = flow/io_constraints.tcl
 export POST_DETAIL_PLACE_TCL = flow/post_place.tcl
@@ -77,10 +80,13 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route
+# Decap cells go into the free row space before detailed routing, so that the router and antenna
+# repair see them, and the fill step after routing adds plain fill only.
+export PRE_DETAIL_ROUTE_TCL = flow/decap.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # finish
-# plain fill only, because decap cells break M1.b next to some cells
+# plain fill in the gaps that the decap cells leave
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_FINAL_REPORT_TCL = flow/final_corners.tcl

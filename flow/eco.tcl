@@ -275,6 +275,10 @@ puts "eco changes: cells_added $added cells_resized $resized cells_moved $moved\
   nets_rerouted $rerouted"
 global_route -end_incremental
 
+# The decap cells went out with the fill, and go back in before the router, which then keeps
+# its Metal1 clear of them.
+source flow/decap.tcl
+
 # detailed route, on the layers that the flow's global-route settings gave
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
   -output_maze $results/maze.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]

@@ -166,10 +166,7 @@ set shared 0
 dict for {key flops} $squares {
   incr shared [expr {($flops + $fanout_limit - 1) / $fanout_limit}]
 }
-set tie_area [expr {[dict get $counts reset_ties] ? [dict get $areas reset_ties] / [dict get $counts reset_ties] : 0.0}]
-set saved [expr {[dict get $counts reset_ties] - $shared}]
-puts [format "shared by up to %d flops within squares of %.0f um: %d reset ties, %d fewer cells, %.1f um2 less" \
-  $fanout_limit $neighbourhood $shared $saved [expr {$saved * $tie_area}]]
+puts [format "the same flops in fixed squares of %.0f um, up to %d a tie: %d reset ties" $neighbourhood $fanout_limit $shared]
 
 if {[llength $unknown]} {
   puts "unclassified cells, first of [llength $unknown]:"
