@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-# the flow repeats exactly only at a fixed thread count, and the committed views were built at eight
+# the flow repeats exactly only at a fixed thread count; runs from route-25 on use eight
 NUM_CORES ?= 8
 SHELL := /bin/bash
 SIGNOFF ?= signoff

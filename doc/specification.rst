@@ -1062,16 +1062,21 @@ integration notes, section Pins.
 Clock tree
 ==========
 
-The clock enters at the south-west corner. ``flow/clock_trunk.tcl`` builds a trunk
-of five ``sg13g2_buf_16`` about 450 um apart to the centre of the band. From the
-centre the spread goes to a west and an east half, each with a north and a south
-buffer side by side, and from each of these to a quadrant node, with taps for
-each half of each SRAM row, for the ungated registers of each quadrant and for
-groups of up to seven clock gates. Gates whose domain is deep are fed straight
-from the nearest early node that has room under the fanout limit of eight. The
-tree builder makes the trees below the gates and the taps, and a chain of
-``sg13g2_buf_16`` at each branch entry balances the middles of all branches
-(``runs/clock-tree.rst``, ``runs/closure.rst``).
+The clock enters at the south-west corner. ``flow/clock_trunk.tcl`` builds the
+tree from the sinks up. Each clock gate is placed at the centre of its flops and
+drives a domain of three buffer levels: a root beside the gate, mid buffers for
+groups of up to eight leaves, and leaf buffers for groups of up to eight sinks,
+each at the centre of what it drives. The 286 ungated registers form five such
+domains of up to 64 flops by place, and the SRAM clock pins one domain for each
+quadrant with a leaf for each pin, so every ``clk`` sink is the same number of
+stages below its gate or domain root. Each domain buffer is the smallest of
+``sg13g2_buf_2`` to ``sg13g2_buf_16`` whose loads see 0.16 ns of slew (leaves)
+or 0.10 ns (roots and mids) at the slow corner. Above the domains a trunk of five
+``sg13g2_buf_16`` about 450 um apart runs from the port to the centre of the band,
+the centre drives one node in each quadrant, and each node drives taps of up to
+seven nearby gates and domain roots. An entry whose sinks are more than 0.2 ns
+earlier than the latest entry's middle gets a chain of ``sg13g2_buf_2`` at its
+pin (``runs/clock-tree.rst``).
 
 The limits of 2.7 ns of insertion delay and 0.6 ns of skew hold over every
 ``clk`` sink, the six A_CLK pins included, at both corners. They are measured
@@ -1088,21 +1093,21 @@ node or buffers a clock pin keeps the limit.
    * - quantity
      - target
      - limit
-     - route-22, slow (fast)
+     - route-25 before its ECO, slow (fast)
    * - insertion delay over every ``clk`` sink
      - 2.55 ns
      - 2.7 ns
-     - 2.103 to 2.499 ns (0.956 to 1.168 ns)
+     - 1.945 to 2.304 ns (0.857 to 1.036 ns)
    * - skew over every ``clk`` sink
      - 0.45 ns
      - 0.6 ns
-     - 0.395 ns (0.213 ns)
+     - 0.359 ns (0.179 ns)
 
 The clock nets are routed from Metal4 up, where the wire resistance is a
-quarter of Metal2's. The latest sinks are the access registers of W0 at the
-far end of the north-west SRAM row. With the clock nets on every layer, the
-same tree reached 2.780 ns (route-19), and three reworks of the spread were
-measured before the layer change (``runs/closure.rst``, section Clock tree).
+quarter of Metal2's. The latest sinks are the control registers of I0
+(``access_enable``, ``read_pending``). Release 1.0's tree, with the builder's ``sg13g2_buf_16`` below
+the gates, read 2.103 to 2.499 ns and 0.395 ns on route-22
+(``runs/clock-tree.rst``, ``runs/closure.rst``).
 
 The six A_CLK pins are sinks like any other and get no planned lead. The read
 path has about 0.85 ns of slack with the read register at the pins, and a lead

@@ -515,11 +515,59 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      - 0 (main deck)
      - 890,128
      - signoff-9.rst
+   * - cts-7
+     - clock tree from the sinks on route-23's placement: domains of root, mid and leaf buffers, balance within 0.08 ns; clock power 8.75 mW at the tree against 30.04 mW
+     - +0.08
+     -
+     - 0.14 (fast)
+     -
+     -
+     - 818,149
+     - clock-tree.rst
+   * - cts-8
+     - cts-7 with the quadrant nodes fed from the centre and balance within 0.15 ns; insertion unchanged
+     - +0.08
+     -
+     -
+     -
+     -
+     -
+     - clock-tree.rst
+   * - grt-24
+     - placement with shared tie cells (49,871 placed cells), tree with roots and mids held to 0.10 ns, balance within 0.2 ns; stopped after global route
+     - -0.174
+     - -10.0
+     - 0.150 (fast)
+     - 0
+     -
+     - 785,316 (tree)
+     - clock-tree.rst, cell-breakdown.rst
+   * - cts-9
+     - grt-24's placement, balance target held at the first pass and measured step: 181 balance buffers, skew 0.495 ns at slow
+     - +0.15
+     -
+     - 0.15 (fast)
+     -
+     -
+     - 779,604
+     - clock-tree.rst
+   * - route-25
+     - make signoff at ec58197 from a clean checkout, eight threads, started as the release run of 1.1; base layout: 53,436 placed cells, clock 1.945 to 2.304 ns at slow; the detailed router left 10 markers over W1 (11 after antenna repair); ECO and sign-off not finished when recorded
+     - +0.193
+     - 0.000
+     - 0.074 (fast)
+     - 0
+     - 10
+     - 780,212
+     - route-25.rst
 
 .. image:: route.png
 
 ``route.png`` is route-20's routed layout, which route-22 and route-23 reproduced, written by
 ``flow/route_image.tcl`` and reduced to 64 colours. ``place.png`` is the placement of place-7.
+``route-25.png`` is route-25's base layout before its ECO, written the same way and reduced to
+64 colours by ImageMagick's ``convert -colors 64``.
 
-``cell-breakdown.rst`` is not a flow run. It counts the placed cells of eco-2 and of route-20 by origin with
-``make cell-breakdown``.
+``cell-breakdown.rst`` is not a flow run. It counts the placed cells of eco-2, route-20 and route-25 by
+origin with ``make cell-breakdown``. ``decap.rst`` traces the M1.b fault of decap cells on route-23's
+layout and records the decap hook's trials.

@@ -79,3 +79,92 @@ The released layout, route-20's final database, sorted by the same command. It c
     reset ties: 4374 serve 4374 flops (4374 with 1 flops each)
     shared by up to 8 flops within squares of 40 um: 906 reset ties, 3468 fewer cells, 25169.4 um2 less
     PASS every placed cell is in one category
+
+Route-25
+--------
+
+Release 1.1's flow shares tie cells by distance once the loads are placed (``flow/share_ties.tcl``,
+the hook after global placement) and builds the clock tree from the sinks
+(``runs/clock-tree.rst``). The table sets route-25's base layout, before its ECO, beside route-20's
+final layout, which route-23 reproduced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - category
+     - route-20 cells
+     - route-25 cells
+     - route-20 area (um2)
+     - route-25 area (um2)
+   * - logic cells from synthesis
+     - 39,357
+     - 39,357
+     - 365,699.6
+     - 365,603.4
+   * - flops (scan flops)
+     - 4,807
+     - 4,807
+     - 306,067.5
+     - 306,080.2
+   * - tie cells on flop RESET_B
+     - 4,374
+     - 586
+     - 31,744.7
+     - 4,253.0
+   * - other tie cells
+     - 1,240
+     - 223
+     - 8,999.4
+     - 1,618.4
+   * - hold delay cells
+     - 1,664
+     - 1,311
+     - 27,172.5
+     - 21,408.1
+   * - repair buffers and inverters
+     - 6,019
+     - 6,047
+     - 65,167.8
+     - 64,420.3
+   * - clock tree buffers and inverters
+     - 2,123
+     - 1,008
+     - 83,290.0
+     - 14,852.7
+   * - clock gates
+     - 57
+     - 57
+     - 1,758.2
+     - 1,758.2
+   * - antenna diodes
+     - 42
+     - 40
+     - 228.6
+     - 217.7
+   * - placed cells
+     - 59,683
+     - 53,436
+     - 890,128.3
+     - 780,212.0
+
+.. code-block:: text
+
+    reset ties: 586 serve 4054 flops (18 with 1, 17 with 2, 22 with 3, 21 with 4, 33 with 5,
+      33 with 6, 47 with 7, 395 with 8 flops each)
+    the same flops in fixed squares of 40 um, up to 8 a tie: 862 reset ties
+    PASS every placed cell is in one category
+
+The tie hook groups, for each tie master, the loads that have a tie of their own: the leftmost
+free load opens a group, which takes the nearest free loads to its right that keep all of it
+within a 40 um square, up to eight, the library's fanout limit. One tie stays for each group,
+moved to the nearest row site to the group's centroid, since the centroid of pins on an SRAM edge
+lies on the macro. The 4,766 ``sg13g2_tiehi`` loads and 846 ``sg13g2_tielo`` loads went to 699
+and 108 ties, and the two ties on the output ports stay as they were (``FLW-0960`` in the global
+placement log). Shared ties that also drive SRAM pins count as other tie cells, so the reset ties
+serve 4,054 of the 4,374 tied flops. A tie moves by a few microns in legalization, so a group
+spans up to 56.5 um after detailed placement.
+
+The hold cells fell from 1,664 to 1,311 with the new tree. Which hold paths gained was not traced.
+The repair buffers are as many
+as before, about 1,700 of them from the flow's 1.0 ns transition target (``runs/closure.rst``),
+which stays.

@@ -1,5 +1,158 @@
-Clock tree of the placed design
-===============================
+Clock tree
+==========
+
+Release 1.1 builds the ``clk`` tree from its sinks. Release 1.0.1's tree spent 2,123
+``sg13g2_buf_16`` and inverters (83,290 um2, route-23) on 4,666 sinks and took 30.49 mW of the
+workload's 66.43 mW (signoff-8). Read by component with ``scripts/clock_power.tcl`` on route-23's
+final database and sign-off's typical extraction, 22.65 mW of that was the tree builder's
+``sg13g2_buf_16`` below the gates and taps, 15.62 mW of it internal power, and 5.30 mW the 220
+``sg13g2_buf_16`` of the balancing chains. The builder splits two ways at every level below a
+gate, so each leaf of eight sinks carries about one more buffer above it, and every buffer was
+the kit's largest.
+
+Design
+------
+
+``flow/clock_trunk.tcl`` (``PRE_CTS_TCL``) builds the tree in this order:
+
+1. each clock gate is moved to the centre of its flops;
+2. below each gate, a domain of three levels: a root buffer beside the gate, mid buffers for
+   groups of up to eight leaves, and leaf buffers for groups of up to eight sinks, each at the
+   centre of what it drives. Groups come from halving each set across its longer side;
+3. the 286 ungated registers as five domains of up to 64 flops by place, and the SRAM clock pins
+   as one domain for each quadrant, with a leaf buffer for each pin, so that every ``clk`` sink is
+   the same number of stages below its gate or domain root;
+4. each domain buffer at the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose loads
+   see 0.16 ns of slew (leaves) or 0.10 ns (roots and mids) at the slow corner with placement
+   estimates, upsized in passes until none changes;
+5. a trunk of five ``sg13g2_buf_16`` about 450 um apart from the port to the centre of the band,
+   one ``sg13g2_buf_16`` node for each quadrant, and taps of up to seven nearby gates and domain
+   roots on each node;
+6. a chain of ``sg13g2_buf_2`` at an entry pin (gate clock pin or domain root) whose sinks are
+   more than 0.2 ns earlier than the latest entry's middle, two passes, the second with the step
+   delay measured in the first.
+
+The tree builder then takes only ``ring_clk``. No clock net has more than eight loads.
+
+Runs
+----
+
+The first three runs build the tree on route-23's placement, grt-24 on the placement with shared
+tie cells (``runs/cell-breakdown.rst``). Insertion and skew are ``flow/clock_report.tcl`` after
+the tree step's repair and detailed placement, over all 4,666 ``clk`` sinks, with placement
+parasitics. Power is ``make clock-power`` on the tree step's database with placement estimates
+and the activity of signoff-9's workload run, at the typical corner. Route-23's own tree, read
+the same way, gives 30.04 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - insertion, slow (ns)
+     - skew, slow (ns)
+     - insertion, fast (ns)
+     - skew, fast (ns)
+     - balance buffers
+     - clock cells
+     - clock power (mW)
+   * - route-23
+     - release 1.0.1 tree
+     - 2.290 to 2.673
+     - 0.383
+     - 1.119 to 1.514
+     - 0.395
+     - 220
+     - 2,123
+     - 30.04
+   * - cts-7
+     - domains, all buffers to 0.16 ns, balance within 0.08 ns
+     - 2.442 to 2.775
+     - 0.333
+     - 1.216 to 1.595
+     - 0.379
+     - 260
+     - 1,091
+     - 8.75
+   * - cts-8
+     - quadrant nodes straight from the centre, balance within 0.15 ns
+     - 2.378 to 2.787
+     - 0.409
+     - 1.237 to 1.628
+     - 0.391
+     - 239
+     -
+     -
+   * - grt-24
+     - roots and mids to 0.10 ns, balance within 0.2 ns, shared ties
+     - 2.364 to 2.716
+     - 0.353
+     - 1.237 to 1.586
+     - 0.349
+     - 243
+     - 1,070
+     - 8.90
+   * - cts-9
+     - balance target held at the first pass, measured step
+     - 2.189 to 2.683
+     - 0.495
+     - 1.148 to 1.586
+     - 0.438
+     - 181
+     - 1,008
+     - 8.66
+
+Clock cells count buffers and inverters without the 57 gates. In cts-7 the first balancing pass
+assumed 0.09 ns a stage where a ``sg13g2_buf_2`` stage took 0.11 to 0.12 ns, and the second pass
+then balanced against the chains that overshot. Reading the entries of grt-24 showed the two
+butterfly gates, with 483 flops each, unpadded at a middle of about 2.18 ns and 63 padded entries
+later than that, up to 2.41 ns. Cts-9 holds the target of the first pass and measures the step,
+which took 62 buffers and 0.1 ns of insertion off, but let the skew grow to 0.495 ns, since
+entries within 0.2 ns of the target get no chain.
+
+Route-25 carries cts-9's tree to the routed layout. ``make check-clock-tree`` on its base
+``6_final.odb``, with the flow's final extraction at each corner and the 5% late derate, reads
+1.945 to 2.304 ns at slow (skew 0.359 ns) and 0.857 to 1.036 ns at fast (skew 0.179 ns), against
+route-22's 2.103 to 2.499 ns (0.395 ns) and 0.956 to 1.168 ns (0.213 ns). ``make clock-power`` on
+the same layout with its typical extraction gives 8.31 mW (``runs/route-25.rst``).
+
+Power of cts-9's tree by component (mW):
+
+.. code-block:: text
+
+    component   cells   internal       nets  sink pins    leakage      total
+    trunk           9      0.191      0.267      0.000     0.0000      0.458
+    taps           11      0.232      0.264      0.000     0.0000      0.496
+    gates          57      0.204      0.039      0.000     0.0000      0.242
+    roots          66      0.226      0.287      0.000     0.0000      0.512
+    mid           105      0.785      0.940      0.000     0.0001      1.724
+    leaves        617      1.351      1.617      1.572     0.0002      4.541
+    balance       181      0.498      0.189      0.000     0.0000      0.687
+    all          1046      3.486      3.603      1.572     0.0004      8.662 (mW)
+
+and of route-23's tree on its final database with sign-off's typical extraction:
+
+.. code-block:: text
+
+    component   cells   internal       nets  sink pins    leakage      total
+    trunk          13      0.275      0.401      0.000     0.0000      0.676
+    taps           15      0.315      0.320      0.000     0.0000      0.635
+    gates          47      0.170      0.074      0.000     0.0000      0.244
+    balance       220      4.539      0.755      0.005     0.0003      5.298
+    builder      1462     15.624      5.106      1.918     0.0022     22.651
+    other          10      0.036      0.025      0.000     0.0000      0.060
+    all          1767     20.959      6.681      1.923     0.0025     29.565 (mW)
+
+The route-23 table was read before the script matched gate names with brackets, so ten gates of
+the correlator lanes stand under other. "Sink pins" is the switching power of the flop and SRAM
+clock pins, "nets" that of the wires and buffer inputs. The leaves' sink pins and nets are the
+floor of any tree on these sinks. The saving is in the buffers' internal power, 17.5 mW, and in
+the nets, 3.1 mW. The script's total for route-23 is within 1 mW of sign-off's 30.49 mW, which
+takes each clock buffer's own toggle count from the workload, where the script gives every buffer
+below a gate the gate's output activity.
+
+Release 1.0 tree
+----------------
 
 The tree is built by the flow's tree builder on ``3_place.odb`` with leaves of at most eight sinks
 (``CTS_CLUSTER_SIZE = 8``) and root buffers every 100 um (``CTS_BUF_DISTANCE = 100``), all in
@@ -22,7 +175,7 @@ The balancing puts a string of eleven ``sg13g2_buf_16`` (``delaybuf_108_clk`` to
 deepest gated branch. That branch sets the insertion delay.
 
 Unbuffered scan enable
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The first tree run (cts-1) stopped repair at once::
 
@@ -38,7 +191,7 @@ buffers, nearly all on SRAM ``A_DIN`` and ``A_ADDR`` pins (worst -0.997 ns at
 buffer.
 
 Results
--------
+~~~~~~~
 
 Insertion and skew are measured by ``flow/clock_report.tcl`` over all 4,666 ``clk`` sinks (the
 six ``A_CLK`` pins included), one corner a session, with placement parasitics and the SDC's 5%
@@ -85,7 +238,7 @@ Both runs miss the insertion limit of 2.7 ns. A longer buffer distance cut 0.25 
 but raised skew to within 27 ps of its limit of 0.6 ns, so the route runs on cts-2.
 
 Designed trunk
---------------
+~~~~~~~~~~~~~~
 
 Reading the stock tree of cts-2 stage by stage showed where its delay goes. The first buffer
 stands 600 um from the port (0.26 ns), the root is buffered every 100 to 190 um at about 0.13 ns a
@@ -151,8 +304,8 @@ still misses the limit by about 0.1 ns. Its floor is set by the trees below the 
 1.4 ns after a gate reached at 0.9 to 1.5 ns. The latest branches are the W-bank and I-bank read
 and data gates, whose 64 registers spread over about 900 um along a strip.
 
-Open
-----
+Open in release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 - Insertion at the slow corner misses the limit of 2.7 ns by about 0.1 ns with the trunk. Two
   remedies are not tried: cloning the gates of the wide strip domains, and building the trees

@@ -1,0 +1,93 @@
+Route-25
+========
+
+Route-25 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout of commit
+ec58197 with an empty build folder, the first run of the flow with the clock tree built from the
+sinks (``runs/clock-tree.rst``), shared tie cells (``runs/cell-breakdown.rst``) and decap cells
+placed before detailed routing (``runs/decap.rst``). It was started as the release run of 1.1.
+The figures below are those of its base layout, before the ECO. The ECO, the views and sign-off
+had not finished when this record was written, so the run has no sign-off verdict here.
+
+The synthesized netlist, ``2_floorplan.odb`` and the pin placement file are the same as
+route-23's byte for byte, so the pins and the macro placement of release 1.0.1 stand, and the
+placement summary equals grt-24's (49,871 placed cells after detailed placement). The tree step
+gave cts-9's insertion and skew to the last digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-23 (release 1.0.1)
+     - route-25, base layout
+   * - placed cells
+     - 59,683
+     - 53,436
+   * - cell area (um2)
+     - 890,128
+     - 780,212
+   * - setup WNS after repair at global route (ns)
+     - -0.245
+     - -0.200
+   * - global-route overflow
+     - 0
+     - 0
+   * - detailed-route markers after 20 passes
+     - 0
+     - 10, then 11 after antenna repair
+   * - setup at slow, hold at fast, final report (ns)
+     - 0.100, 0.080 (after the ECO)
+     - 0.193, 0.074
+   * - clock insertion at slow, skew (ns)
+     - 2.103 to 2.499, 0.395
+     - 1.945 to 2.304, 0.359
+   * - clock insertion at fast, skew (ns)
+     - 0.956 to 1.168, 0.213
+     - 0.857 to 1.036, 0.179
+   * - clock network power, ``scripts/clock_power.tcl`` (mW)
+     - 29.57
+     - 8.31
+   * - decap cells
+     - 0
+     - 64,042, 756,971 um2, 84.3% of the free row area
+
+Insertion and skew are ``make check-clock-tree`` on the base ``6_final.odb`` with the flow's
+final extraction at each corner and the 5% late derate; both corners pass. The clock power is
+read on the base layout with the typical extraction of the ECO's first round and the workload
+activity of signoff-9, which names the same logic and gates. Sign-off's own figure comes from
+a run on the final netlist's workload.
+
+.. image:: route-25.png
+
+Router markers
+--------------
+
+Every marker lies over W1 (x 1,119.36 to 1,903.84 um, y 963.90 to 1,082.68 um), between x 1,281
+and 1,339 um, on nets that cross the SRAM upright from the input-bank and ring strip north of it
+to the band below::
+
+    violation type: Short
+        srcs: net:_000267_ net:_000269_
+        bbox = (1293.4000, 966.4400) - (1293.4600, 1016.3800) on Layer TopMetal1
+    violation type: Short
+        srcs: net:VSS net:net9747
+        bbox = (1289.1800, 1012.0550) - (1289.3800, 1015.2850) on Layer Metal4
+    violation type: Short
+        srcs: net:u_ring.shift_register\[10\] net:VDD
+        bbox = (1338.6200, 1072.1150) - (1338.8200, 1082.6800) on Layer Metal4
+    violation type: Metal Spacing
+        srcs: net:settings_snapshot\[8\] net:u_ring.loaded
+        bbox = (1288.2000, 1034.0600) - (1288.4600, 1039.0600) on Layer TopMetal1
+
+Over an SRAM, Metal4 carries the macro's upright supply pins and TopMetal1 the block's supply
+straps, so the upright tracks there are few, and the global router, which found no overflow,
+counts more of them than the detailed router can use. Route-23 crossed the same SRAM cleanly. The
+ECO reroutes the design once more and may clear them. Not yet tried: a lower global-route
+capacity on Metal4 and TopMetal1 over the SRAMs, so that these nets cross in the channel between
+the north rows.
+
+Stage times
+-----------
+
+Eight threads, with other runs on the machine for part of the time: synthesis to detailed
+placement 24 min, the tree 11 min, global route 25 min, detailed route with antenna repair
+70 min, the final report 9 min.
