@@ -552,7 +552,7 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      - 779,604
      - clock-tree.rst
    * - route-25
-     - make signoff at ec58197 from a clean checkout, eight threads, started as the release run of 1.1; base layout: 53,436 placed cells, clock 1.945 to 2.304 ns at slow; the detailed router left 10 markers over W1 (11 after antenna repair); ECO and sign-off not finished when recorded
+     - make signoff at ec58197 from a clean checkout, eight threads, started as the release run of 1.1; base layout: 53,436 placed cells, clock 1.945 to 2.304 ns at slow; the detailed router left 10 markers over W1 (11 after antenna repair), ECO round 1 one, and missed setup (-0.327 ns at W0's read); round 2 stopped with RSZ-0074, so no sign-off
      - +0.193
      - 0.000
      - 0.074 (fast)

@@ -5,8 +5,8 @@ Route-25 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean chec
 ec58197 with an empty build folder, the first run of the flow with the clock tree built from the
 sinks (``runs/clock-tree.rst``), shared tie cells (``runs/cell-breakdown.rst``) and decap cells
 placed before detailed routing (``runs/decap.rst``). It was started as the release run of 1.1.
-The figures below are those of its base layout, before the ECO. The ECO, the views and sign-off
-had not finished when this record was written, so the run has no sign-off verdict here.
+The figures below are those of its base layout, before the ECO. The run stopped in the ECO's
+second round, so it has no views and no sign-off verdict.
 
 The synthesized netlist, ``2_floorplan.odb`` and the pin placement file are the same as
 route-23's byte for byte, so the pins and the macro placement of release 1.0.1 stand, and the
@@ -80,10 +80,37 @@ to the band below::
 
 Over an SRAM, Metal4 carries the macro's upright supply pins and TopMetal1 the block's supply
 straps, so the upright tracks there are few, and the global router, which found no overflow,
-counts more of them than the detailed router can use. Route-23 crossed the same SRAM cleanly. The
-ECO reroutes the design once more and may clear them. Not yet tried: a lower global-route
-capacity on Metal4 and TopMetal1 over the SRAMs, so that these nets cross in the channel between
-the north rows.
+counts more of them than the detailed router can use. Route-23 crossed the same SRAM cleanly. Not yet tried: a lower
+global-route capacity on Metal4 and TopMetal1 over the SRAMs, so that these nets cross in the
+channel between the north rows.
+
+ECO
+---
+
+Round 1 read sign-off's extraction of the base layout (setup 0.193 ns, hold 0.074 ns, six slew
+and one capacitance miss against the flow's 1.0 ns target, none against the kit's limits), added
+seven cells and rerouted ten nets. Its detailed router cleared all but one marker in 20 passes::
+
+    violation type: Short
+        srcs: net:settings_snapshot\[6\] net:u_ring.loaded
+        bbox = (1281.2600, 966.4400) - (1281.3600, 1039.0600) on Layer TopMetal1
+
+and its layout missed setup: -0.08 ns in the flow's report, -0.327 ns (two endpoints) in sign-off's
+extraction read by round 2. The worst path is W0's read, from ``A_DOUT[0]`` (5.45 ns at slow)
+through the round's new ``eco_wire_buffer_013393`` (``sg13g2_buf_4``), put at the pin for its
+capacitance, into the older wire buffer ``wire13391`` (``sg13g2_buf_1``, 0.29 ns of slew) and on
+to ``u_bank_w0.read_data[0]``. Round 2 then stopped in setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout13390/X' and net
+    'net13380' at grid (1746000, 666000): found route to 1 pins, expected 4
+
+so ``make signoff`` ended there (exit 2, 3 h 12 min after its start). The same error stopped a
+round of eco-2 (``flow/eco.tcl``), where a net's guides formed no tree after incremental routing.
+
+For the next run: the ECO can take the wires of the nets named in its source's router report
+off and reroute them with its own edits; the SRAM output buffer can replace the wire buffer
+behind it rather than drive it; and repair in later rounds needs guides that form a tree, or a
+repair without rebuffering on such nets.
 
 Stage times
 -----------
@@ -91,3 +118,9 @@ Stage times
 Eight threads, with other runs on the machine for part of the time: synthesis to detailed
 placement 24 min, the tree 11 min, global route 25 min, detailed route with antenna repair
 70 min, the final report 9 min.
+
+Not run on route-25: the views, sign-off and the own checks other than ``make check-clock-tree``,
+among them the critical-path check of the hold-enable, twiddle and reference-sample paths. The
+flow's report of ECO round 1 puts the ``clk`` pin of ``u_corr_feed.u_gate_control`` at 1.00 ns
+and the ``u_sequencer.hold`` register at 2.08 ns, so the hold-enable paths into the gate enables
+start about 1.1 ns late against their gates' clocks, as in release 1.0 (1.4 ns there).
