@@ -123,9 +123,10 @@ $(WORK)/finish.done: $(WORK)/route.done $(STAMPS)/finish.sha
 		openroad -no_init -exit flow/route_image.tcl > $(WORK)/route_image.log 2>&1
 	touch $@
 
-# ECO rounds on the finished layout, each against sign-off's extraction of the layout before it:
-# load, slew, clock-pin slew, clock fanout, setup and hold, with incremental routing. A round that
-# finds nothing to mend ends the loop, and the layout it read becomes the flow variant eco.
+# ECO rounds on the finished layout, each against sign-off's extraction of the layout before it and
+# its detailed router's markers: load, slew, clock-pin slew, clock fanout, setup, hold and the
+# marked nets, with incremental routing. A round that finds nothing to mend ends the loop, and the
+# layout it read becomes the flow variant eco.
 ECO_RESULTS := $(WORK)/results/ihp-sg13g2/sws/eco
 ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/sws/eco
 ECO_ROUNDS ?= 3
@@ -133,19 +134,19 @@ ECO_ROUNDS ?= 3
 eco: $(WORK)/eco.done
 
 $(WORK)/eco.done: $(WORK)/finish.done $(STAMPS)/eco.sha
-	@source=base; for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	@source=base; drc=$(abspath $(REPORTS))/5_route_drc.rpt; for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		echo "eco round $$round on $$source"; \
 		$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) -D variant=$$source --only parasitics -j $(NUM_CORES) \
 			--out build/signoff/parasitics-$$source > $(WORK)/parasitics-$$source.log || exit 1; \
 		$(ORFS) FLOW_VARIANT=eco$$round clean_finish || exit 1; \
 		$(ORFS) FLOW_VARIANT=eco$$round ECO_SOURCE_RESULTS=$(abspath $(WORK))/results/ihp-sg13g2/sws/$$source \
-			ECO_SIGNOFF=$(abspath build/signoff/parasitics-$$source) RUN_SCRIPT=flow/eco.tcl \
+			ECO_SIGNOFF=$(abspath build/signoff/parasitics-$$source) ECO_SOURCE_DRC=$$drc RUN_SCRIPT=flow/eco.tcl \
 			RUN_LOG_NAME_STEM=6_eco run || exit 1; \
 		grep -h '^eco ' $(WORK)/logs/ihp-sg13g2/sws/eco$$round/6_eco.log; \
 		test -f $(WORK)/results/ihp-sg13g2/sws/eco$$round/converged && break; \
 		$(ORFS) FLOW_VARIANT=eco$$round do-6_report || exit 1; \
 		cat $(WORK)/reports/ihp-sg13g2/sws/eco$$round/6_final_corners.txt; \
-		source=eco$$round; \
+		source=eco$$round; drc=$(abspath $(WORK))/reports/ihp-sg13g2/sws/eco$$round/6_eco_route_drc.rpt; \
 	done; \
 	echo "eco final layout: $$source"; \
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \

@@ -3,6 +3,33 @@ set parasitics $::env(ECO_SIGNOFF)/parasitics
 set results $::env(RESULTS_DIR)
 file delete $results/converged
 
+# The detailed router's markers on the layout that this round reads. Each marker names the nets
+# that it is between; a report that cannot be read, or a marker without nets, stops the round.
+proc router_markers {report_file} {
+  set markers {}
+  set channel [open $report_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set count [llength [lsearch -all $lines {violation type:*}]]
+  foreach line $lines {
+    if {![regexp {^\s*srcs:(.*)$} $line whole sources]} continue
+    set nets {}
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source whole name]} {
+        lappend nets $name
+      }
+    }
+    if {$nets eq {}} {
+      error "eco: marker without a net in $report_file: $line"
+    }
+    lappend markers $nets
+  }
+  if {[llength $markers] != $count} {
+    error "eco: $report_file has $count markers, of which [llength $markers] name their nets"
+  }
+  return $markers
+}
+
 # libraries, routed database and constraints
 define_corners slow fast
 foreach view $::env(SLOW_LIB_FILES) {
@@ -12,6 +39,16 @@ foreach view $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $view
 }
 read_db $source_results/6_final.odb
+# The report names nets as the database does, brackets escaped.
+set source_markers [router_markers $::env(ECO_SOURCE_DRC)]
+foreach nets $source_markers {
+  foreach name $nets {
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+      error "eco: marker net $name is not in the layout"
+    }
+  }
+}
+puts "eco source markers: [llength $source_markers] in $::env(ECO_SOURCE_DRC)"
 set ::clock_tree_built 1
 read_sdc $::env(SWS_SDC_FILE)
 # as after the clock tree, so that the shift paths keep their hold repair
@@ -92,7 +129,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco kit limits: slew_violations $kit_slew_violations clock_nets_over_fanout $wide_clock_nets"
 if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $kit_slew_violations == 0
-    && [sta::max_capacitance_violation_count] == 0 && $slow_clock_pins == 0 && $wide_clock_nets == 0} {
+    && [sta::max_capacitance_violation_count] == 0 && $slow_clock_pins == 0 && $wide_clock_nets == 0
+    && [llength $source_markers] == 0} {
   puts "eco converged: nothing to mend"
   set marker [open $results/converged w]
   close $marker
@@ -108,14 +146,32 @@ set pins_before [net_pins $block]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# load and slew, with margins for the nets that are rerouted without extracted parasitics
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
-
-# repair_design cannot rebuffer a net on extracted parasitics (RSZ-0075), so a two-pin net that
-# still misses the slew limit gets a buffer halfway along, and an SRAM output pin within a tenth
-# of its load limit a buffer at the pin, since sign-off reads a little more load than this session
+# Load and slew are mended by the edits below, not by repair_design, which mends fanout as well and
+# counts antenna diodes as loads: in route-25's first round it put three sg13g2_buf_1 into the
+# hold-enable net of four clock gates (4 gate pins and 16 diodes, "21 loads" against 8), where
+# sign-off's extraction of that round read -0.327 ns. Nets made in this session have no parasitics
+# (EST-0027), so no edit here rests on their estimate.
+# A two-pin net that misses the slew limit gets a buffer halfway along, an SRAM output pin within a
+# tenth of its load limit a buffer at the pin, since sign-off reads a little more load than this
+# session, and the driver of several loads that misses the slew limit the next larger cell of its
+# footprint.
 set wire_buffer sg13g2_buf_4
 set wire_buffers 0
+set upsized_drivers 0
+proc next_larger_cell {master_name} {
+  if {![regexp {^(.*_)([0-9]+)$} $master_name whole family drive]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells */${family}*] {
+    set name [get_name $cell]
+    if {![regexp "^${family}(\[0-9\]+)\$" $name whole size] || $name in $::env(DONT_USE_CELLS)} continue
+    if {$size > $drive && ($best eq "" || $size < $best)} {
+      set best $size
+    }
+  }
+  return [expr {$best eq "" ? "" : "$family$best"}]
+}
 # the SDC's limit on SRAM outputs, and the kit's on every other pin
 set sram_load_limit 0.064
 set slew_limit $kit_slew_limit
@@ -130,7 +186,19 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  if {$driver eq "" || [llength $loads] != 1} continue
+  if {$driver eq "" || [llength $loads] == 0} continue
+  if {[llength $loads] > 1} {
+    if {[[$driver getInst] isBlock]
+        || [get_property [get_pins [$driver getName]] slew_max] <= $slew_limit} continue
+    set larger [next_larger_cell [[[$driver getInst] getMaster] getName]]
+    if {$larger eq ""} {
+      puts "eco unmended: [$driver getName] misses the slew limit and has no larger cell"
+      continue
+    }
+    replace_cell [[$driver getInst] getName] $larger
+    incr upsized_drivers
+    continue
+  }
   set load [lindex $loads 0]
   if {[[$driver getInst] isBlock]} {
     tee -variable report -quiet [list report_net -digits 5 [$net getName]]
@@ -206,8 +274,11 @@ foreach net [$block getNets] {
 # Timing is repaired only where it misses. A round of route-19 that had only one SRAM output's
 # load to mend resized 32 cells to reach these margins, and the detailed router left 27 markers
 # over W1 on the 166 nets it rerouted (eco-5).
+# Setup is mended by sizing and pin swaps only. The flow's other moves (unbuffer, clone, split)
+# rebuild a net from its global route, and route-25's second round stopped on one whose guides,
+# written by the first round, reached one of its four pins (RSZ-0074 at fanout13390/X).
 if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0.1 -sequence $::env(SETUP_MOVE_SEQUENCE) -match_cell_footprint -verbose
+  repair_timing -setup -setup_margin 0.1 -sequence sizeup,sizedown,swap -match_cell_footprint -verbose
 }
 if {[worst_slack -min] < 0} {
   repair_timing -hold -hold_margin 0.08 -match_cell_footprint -verbose
@@ -262,6 +333,16 @@ dict for {name pins} $pins_after {
     dict set touched $name 1
   }
 }
+# the nets that the router's markers name on the layout read get new wires too
+set marker_nets 0
+foreach nets $source_markers {
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[$net isSpecial] || [dict exists $touched $name]} continue
+    dict set touched $name 1
+    incr marker_nets
+  }
+}
 set rerouted 0
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
@@ -272,7 +353,7 @@ foreach name [dict keys $touched] {
 }
 puts "eco changes: cells_added $added cells_resized $resized cells_moved $moved\
   clock_buffers $clock_buffers fanout_buffers $fanout_buffers wire_buffers $wire_buffers\
-  nets_rerouted $rerouted"
+  upsized_drivers $upsized_drivers marker_nets $marker_nets nets_rerouted $rerouted"
 global_route -end_incremental
 
 # The decap cells went out with the fill, and go back in before the router, which then keeps

@@ -552,7 +552,7 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      - 779,604
      - clock-tree.rst
    * - route-25
-     - make signoff at ec58197 from a clean checkout, eight threads, started as the release run of 1.1; base layout: 53,436 placed cells, clock 1.945 to 2.304 ns at slow; the detailed router left 10 markers over W1 (11 after antenna repair), ECO round 1 one, and missed setup (-0.327 ns at W0's read); round 2 stopped with RSZ-0074, so no sign-off
+     - make signoff at ec58197 from a clean checkout, eight threads, started as the release run of 1.1; base layout: 53,436 placed cells, clock 1.945 to 2.304 ns at slow; the detailed router left 10 markers over W1 (11 after antenna repair), ECO round 1 one, and missed setup (-0.327 ns at a clock gate's hold enable behind three sg13g2_buf_1 of its repair_design, -0.144 ns at W0's read); round 2 stopped with RSZ-0074, so no sign-off
      - +0.193
      - 0.000
      - 0.074 (fast)
@@ -560,6 +560,15 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      - 10
      - 780,212
      - route-25.rst
+   * - eco-9
+     - the ECO of this flow on route-25's base layout (make eco, eight threads), then make views-commit: round 1 added one SRAM output buffer and rerouted nine nets, seven of them named by the router's markers; round 2 converged; 53,437 placed cells
+     - +0.193
+     - 0.000
+     - 0.074 (fast)
+     - 0
+     - 0
+     - 780,226
+     - eco-9.rst
 
 .. image:: route.png
 

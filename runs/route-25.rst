@@ -112,6 +112,19 @@ off and reroute them with its own edits; the SRAM output buffer can replace the 
 behind it rather than drive it; and repair in later rounds needs guides that form a tree, or a
 repair without rebuffering on such nets.
 
+A second reading of round 1's database, with OpenROAD's timer on sign-off's extraction of it
+(the parasitics of round 2), corrects the path above. The worst path, -0.327 ns, is the hold
+enable from ``u_sequencer.hold`` to the gate of ``u_corr_feed.u_peak.u_gate_capture``: round 1's
+``repair_design`` put three ``sg13g2_buf_1`` (``fanout13390``, ``fanout13389``,
+``fanout13388``) on the net of ``wire9750``, whose 21 loads against the library's fanout limit
+of 8 are four clock-gate enables, one ``and3`` and 16 antenna diodes. ``fanout13390`` drives
+0.144 pF with 0.911 ns of slew. On the base layout the same path had 1.159 ns of slack. W0's read
+path is the second endpoint, -0.144 ns: ``repair_design`` put ``wire13391``
+(``sg13g2_buf_1``) on ``A_DOUT[0]``'s net, and the wire-buffer step, which read the pin's net
+with its extracted wire still in place, added ``eco_wire_buffer_013393`` at the pin in front of
+it. Nets made in the ECO's session carry no parasitics (EST-0027), so neither edit showed in its
+own estimate (0.028 ns before routing). The ECO was changed after this run (eco-9).
+
 Stage times
 -----------
 
