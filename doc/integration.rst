@@ -10,13 +10,15 @@ and on ``ring_clk`` at 20 MHz, asynchronous to each other. What is seen at the
 ports is specified in the interface specification, and the design in the
 specification.
 
-The block is signed off. Release 1.0.1 keeps the layout of release 1.0 and
-corrects its views. Its release run route-23, built by ``make signoff`` from a
-clean checkout, reproduced route-22's layout exactly, so the layout's figures
-below are those of route-22 and its sign-off run signoff-8, and the views'
-figures are those of route-23. Each table names the run or command behind its
-figures. A figure that depends on the layout stands in one table row only, so
-that it is refreshed from a new layout by editing that row.
+The block is signed off. Release 1.1 keeps the function, the pins, the outline
+and the macro placement of release 1.0.1, with a clock tree built from its
+sinks, shared tie cells and decap cells in the rows. Its layout is that of run
+eco-9, signed off in signoff-10, and its release run route-26, built by
+``make signoff`` from a clean checkout, reproduced it byte for byte,
+so the layout's and the views' figures below are those of eco-9 and signoff-10.
+Each table names the run or command behind its figures. A figure that depends
+on the layout stands in one table row only, so that it is refreshed from a new
+layout by editing that row.
 
 Outline and layers
 ==================
@@ -30,21 +32,21 @@ Outline and layers
      - source
    * - die
      - 1,914.24 x 1,285.20 um, rectangle, origin at the lower left corner
-     - LEF ``SIZE``, make views on route-22
+     - LEF ``SIZE``, make views-commit on eco-9
    * - core
      - 1,894.08 x 1,262.52 um, from (10.08, 11.34) to (1,904.16, 1,273.86) um
-     - route-22 database
+     - eco-9 database
    * - layers used
      - Metal1 to TopMetal1. Signals are routed on Metal2 to TopMetal1, and the
        supply pins are on TopMetal1.
-     - flow settings, routing check of signoff-8
+     - flow settings, routing check of signoff-10
    * - TopMetal2
      - no shape of the block, free for the chip grid and chip routing
-     - signoff-8 (0 um of wire)
+     - signoff-10 (0 um of wire)
    * - LEF obstructions
      - the whole die on each of Metal1 to TopMetal1, less each pin shape grown by
        its layer's spacing
-     - make views in route-23
+     - make views-commit on eco-9
 
 The outline is fixed at RTL freeze (specification, section Outline). The chip
 can route over the block on TopMetal2 only.
@@ -162,20 +164,18 @@ with the block's pins, and loaded the grid with the power of the workload below.
      - place
    * - VDD
      - 427
-     - 0.765 mV
-     - 0.064%
-     - 2.1%
-     - repair buffer ``fanout7061`` at (1,750.5, 680.2) um, in the east half
-       of the band
+     - 0.901 mV
+     - 0.075%
+     - 2.5%
+     - clock mid buffer ``clk_mid_65`` at (1,286.6, 355.8) um
    * - VSS
      - 425
-     - 0.832 mV
-     - 0.069%
-     - 2.3%
-     - clock buffer ``clkbuf_5_27_0_u_corr_feed.u_peak.control_clk`` at
-       (1,886.2, 412.4) um, east of the last VSS strap
+     - 0.546 mV
+     - 0.046%
+     - 1.5%
+     - clock mid buffer ``clk_mid_98`` at (1,027.4, 835.0) um
 
-The figures come from sign-off's ir check in signoff-8. The Metal1 rails set
+The figures come from sign-off's ir check in signoff-10. The Metal1 rails set
 the drop, because they carry each cell's current along up to half a strap pitch
 (37.8 um) to the nearest via stack under a strap.
 
@@ -185,49 +185,85 @@ Workload power
 Sign-off's power check simulates the testbench's workload run
 (``test=workload``, two rows, 59,056 ``clk`` cycles with ``clk`` at 6.99 ns and
 ``ring_clk`` at 50 ns) on the final netlist and reads its activity, annotated
-on every one of 178,448 pins, at the typical corner (1.2 V, 25 C).
+on every one of 171,157 pins, at the typical corner (1.2 V, 25 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - group
+     - release 1.1
+     - release 1.0.1
+     - source
+   * - total
+     - 43.97 mW
+     - 66.43 mW
+     - signoff-10, signoff-8
+   * - clock network, its buffers and clock gates
+     - 8.39 mW
+     - 30.49 mW
+     - signoff-10, signoff-8
+   * - sequential
+     - 18.29 mW
+     - 18.57 mW
+     - signoff-10, signoff-8
+   * - combinational
+     - 8.91 mW
+     - 8.98 mW
+     - signoff-10, signoff-8
+   * - SRAMs
+     - 8.38 mW
+     - 8.39 mW
+     - signoff-10, signoff-8
+   * - leakage, in the groups above
+     - 0.058 mW
+     - 0.015 mW
+     - signoff-10, signoff-8
+
+The clock gates hold off 46.0% of the ``clk`` edges of the flops in this run
+(``scripts/clock_gating.py`` on signoff-10), as in release 1.0.1. The clock
+network's share fell from 46% to 19% with the tree built from its sinks
+(specification, section Clock tree). The leakage
+rose with the 64,042 decap cells, which take 0.047 mW of the 0.058 mW
+(``power/instances.tsv`` of signoff-10). The
+simulation has no cell delays, so glitch power is left out, and the output
+stream was never held long enough to raise the hold enable.
+
+Decoupling capacitance
+----------------------
+
+The rows hold the kit's decap cells. ``flow/decap.tcl`` places them before
+detailed routing, in every row site they fit, with ``sg13g2_decap_8`` first and
+``sg13g2_decap_4`` in the gaps, fixed so that later steps leave them in place.
+Eight rows (30.24 um) along each SRAM are left to the fill cells, because the
+antenna repair after routing puts its diodes beside the SRAM pins. The gaps that
+no decap cell fits take ``sg13g2_fill_1`` and ``sg13g2_fill_2``.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 20 30
 
-   * - group
-     - power
+   * - figure
+     - value
      - source
-   * - total
-     - 66.43 mW
-     - signoff-8
-   * - clock network, its buffers and clock gates
-     - 30.49 mW
-     - signoff-8
-   * - sequential
-     - 18.57 mW
-     - signoff-8
-   * - combinational
-     - 8.98 mW
-     - signoff-8
-   * - SRAMs
-     - 8.39 mW
-     - signoff-8
-   * - leakage, in the groups above
-     - 0.015 mW
-     - signoff-8
+   * - decap cells
+     - 64,042
+     - eco-9, ``FLW-0901`` in the ECO's log
+   * - their area
+     - 756,971 um2
+     - eco-9
+   * - share of the row area free of placed cells
+     - 84.3% (of 897,575 um2)
+     - eco-9
 
-The clock gates hold off 46.0% of the ``clk`` edges of the flops in this run
-(``scripts/clock_gating.py`` on signoff-8). The simulation has no cell delays,
-so glitch power is left out, and the output stream was never held long enough
-to raise the hold enable.
-
-Decoupling capacitance
-----------------------
-
-The block holds no decoupling capacitance cells. Its rows are filled with
-``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, because decap cells broke the
-Metal1 spacing rule M1.b next to some cells (``flow/config.mk``). The only
-decoupling inside the block is that of its cells, wires and SRAMs. Dynamic IR
-drop has not been analysed. The chip must budget the block's switching current,
-chiefly the clock network's 30.49 mW of the workload figure at 143 MHz, with
-decoupling of its own near the block.
+Release 1.0 had no decap cells, because they broke the Metal1 spacing rule M1.b
+next to some cells. Placed before detailed routing, so that the router keeps
+its Metal1 clear of them, they leave the kit's deck clean in sign-off's drc
+check (``runs/decap.rst`` traces the fault and the trials). The capacitance of
+the decap cells has not been extracted, and dynamic IR drop has not been
+analysed. The chip must still budget the block's switching current, chiefly
+that of the clock network (section Workload power), with decoupling of its own
+near the block.
 
 Clocks
 ======
@@ -275,20 +311,20 @@ insertion delay and 0.6 ns of skew over every ``clk`` sink.
      - skew
      - source
    * - slow, 1.08 V, 125 C
-     - 2.103 ns
-     - 2.499 ns
-     - 2.312 ns
-     - 0.395 ns
-     - route-22
+     - 1.945 ns
+     - 2.304 ns
+     - 2.125 ns
+     - 0.359 ns
+     - eco-9
    * - fast, 1.32 V, -40 C
-     - 0.956 ns
-     - 1.168 ns
-     - 1.047 ns
-     - 0.213 ns
-     - route-22
+     - 0.857 ns
+     - 1.036 ns
+     - 0.935 ns
+     - 0.179 ns
+     - eco-9
 
 The figures are the late arrivals of the rising edge at each sink, from
-``make check-clock-tree`` on route-22 with the flow's final extraction at each
+``make check-clock-tree`` on eco-9 with the flow's final extraction at each
 corner, which carries sign-off's capacitance scaling.
 They carry the constraints' 5% late derate and the ``sg13g2_buf_4`` at the pin,
 so they read 5% above the mean arrival of the next table.
@@ -313,24 +349,24 @@ register within 0.5 ns of the mean for ``clk`` and 1.5 ns for ``ring_clk`` in
      - source
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 2.202 ns
-     - 0.094 ns
-     - signoff-8
+     - 2.023 ns
+     - 0.111 ns
+     - signoff-10
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 0.998 ns
-     - 0.050 ns
-     - signoff-8
+     - 0.891 ns
+     - 0.046 ns
+     - signoff-10
    * - ``ring_clk``
      - slow, 1.08 V, 125 C
-     - 0.531 ns
-     - 0.017 ns
-     - signoff-8
+     - 0.529 ns
+     - 0.009 ns
+     - signoff-10
    * - ``ring_clk``
      - fast, 1.32 V, -40 C
-     - 0.227 ns
-     - 0.019 ns
-     - signoff-8
+     - 0.225 ns
+     - 0.009 ns
+     - signoff-10
 
 Resets
 ======
@@ -446,27 +482,27 @@ chain 8. Both reset pins must be held high while the chains shift, because under
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 590
-     - route-22
+     - eco-9
    * - 1 to 7
      - ``clk``
      - ``scan_in[1]`` to ``scan_in[7]``
      - ``scan_out[1]`` to ``scan_out[7]``
      - 592 each
-     - route-22
+     - eco-9
    * - 8
      - ``ring_clk``
      - ``scan_in[8]``
      - ``scan_out[8]``
      - 73
-     - route-22
+     - eco-9
    * - all
      -
      -
      -
      - 4,807
-     - route-22
+     - eco-9
 
-The lengths are counted on the route-22 database by ``scripts/scan_shift.tcl``,
+The lengths are counted on the eco-9 database by ``scripts/scan_shift.tcl``,
 the chain tracer of ``make check-scan``, whose shift simulation passes on all
 nine chains of that netlist. No chain inverts between its input and its output,
 no chain crosses a clock, no lockup latch is used and no chain ends on the first
@@ -480,7 +516,7 @@ Throughput and backpressure
 Two runs of the testbench hold the row throughput and the streams' behaviour
 under backpressure. Each compares every result word, all 64 bits of each of the
 30 beats of a row, with the reference model. The figures come from the bench
-check of signoff-8, which runs them on the RTL, and its gatesim check runs both
+check of signoff-10, which runs them on the RTL, and its gatesim check runs both
 again on the final netlist.
 
 .. list-table::
@@ -514,22 +550,22 @@ Timing
      - value
      - source
    * - setup WNS, slow corner, ``func``
-     - 0.100 ns, no endpoint below 0
-     - signoff-8
+     - 0.193 ns, no endpoint below 0
+     - signoff-10
    * - setup WNS, slow corner, ``shift``
-     - 5.314 ns
-     - signoff-8
+     - 5.518 ns
+     - signoff-10
    * - hold WNS, slow and fast corners, both modes
-     - 0.269 ns and 0.080 ns
-     - signoff-8
+     - 0.229 ns and 0.074 ns
+     - signoff-10
    * - hold at the SRAM inputs, slow and fast corners, both modes
-     - 0.269 ns and 0.080 ns (W2 ``A_DIN[0]``), no pin below 0
-     - signoff-8, ``flow/sram_pin_report.tcl``
+     - 0.229 ns and 0.074 ns (W2 ``A_DIN[2]``), no pin below 0
+     - signoff-10, ``flow/sram_pin_report.tcl``
 
 The hold-enable, twiddle and reference-sample paths close as single-cycle paths. No
 multicycle or false-path exception covers any of their endpoints, and the check
 fails when one does (``make check-critical-paths-selftest``). Their worst slack
-on route-22, with propagated clocks and the flow's final extraction at each
+on eco-9, with propagated clocks and the flow's final extraction at each
 corner, is the same in ``func`` and ``shift`` for hold. In ``shift`` the 40 ns
 period leaves every setup slack above 33 ns.
 
@@ -543,22 +579,22 @@ period leaves every setup slack above 33 ns.
      - setup, fast
      - hold, fast
    * - hold enable (``u_sequencer.hold`` to 52 clock-gate enables)
-     - 0.621 ns
-     - 1.978 ns
-     - 4.339 ns
-     - 0.795 ns
+     - 1.159 ns
+     - 1.593 ns
+     - 4.604 ns
+     - 0.592 ns
    * - twiddle (64 twiddle registers of both butterfly lanes)
-     - 3.023 ns
-     - 1.010 ns
-     - 5.326 ns
-     - 0.382 ns
+     - 3.029 ns
+     - 0.941 ns
+     - 5.349 ns
+     - 0.300 ns
    * - reference sample (48 lane reference inputs)
-     - 5.374 ns
-     - 0.522 ns
-     - 6.255 ns
-     - 0.169 ns
+     - 5.259 ns
+     - 0.476 ns
+     - 6.168 ns
+     - 0.161 ns
 
-The figures come from ``make check-critical-paths`` in route-22.
+The figures come from ``make check-critical-paths`` on eco-9.
 
 Sign-off times both modes at the slow and fast corners with its own extraction
 and the constraints' 5% derates.
@@ -664,18 +700,21 @@ wire capacitance in the block.
      - output ``max_capacitance``
      - leakage (``cell_leakage_power``)
    * - slow, 1.08 V, 125 C
-     - 0.117 to 0.300 pF
-     - 69.33 uW in ``func``, 69.22 uW in ``shift``
+     - 0.100 to 0.300 pF
+     - 68.10 uW in ``func``, 68.01 uW in ``shift``
    * - fast, 1.32 V, -40 C
      - 0.300 pF on every output
-     - 32.43 uW in ``func``, 32.40 uW in ``shift``
+     - 199.52 uW in ``func``, 199.48 uW in ``shift``
 
-The figures come from the committed views of views-1, which the release run
-route-23 rebuilt unchanged. The leakage is that of the final layout at the
-timer's default state probabilities. The dynamic power is not in the views.
-The workload figure of section Workload power, 66.43 mW at typical, is the one
-to budget, and its activity comes from the testbench's workload run simulated
-on the final netlist.
+The figures come from the views of eco-9 (``make views-commit``), which are
+the committed views of release 1.1. The leakage is that of the final layout at
+the timer's default state probabilities. At the fast corner it is six times
+release 1.0.1's (32.43 uW), because the kit's Liberty gives each
+``sg13g2_decap_8`` 2,937 pW there (197 pW at slow), and the rows hold 64,042
+decap cells. The dynamic power is not in the views. The workload figure of
+section Workload power, 43.97 mW at typical, is the one to budget, and its
+activity comes from the testbench's workload run simulated on the final
+netlist.
 
 LEF abstract
 ------------
@@ -753,7 +792,7 @@ Not checked
 - Dynamic IR drop has not been analysed, and the block has no decap cells
   (section Decoupling capacitance).
 - No antenna check across the block's pins has been run at the chip. The block's
-  own antenna check passes (signoff-8), and the LEF states each pin's antenna
+  own antenna check passes (signoff-10), and the LEF states each pin's antenna
   data for the chip's router.
 - The hand-off SDC resolves each budget's reference register at the slow corner.
   At the fast corner sign-off picked another register on eco-2 (signoff-6), and
@@ -776,8 +815,8 @@ Open items
        stacks under the straps and set the drop. The drop is 0.069% of the rail
        (section Static IR drop).
    * - decoupling
-     - The block has no decap cells, and its dynamic IR drop has not been
-       analysed (section Decoupling capacitance).
+     - The decap cells' capacitance has not been extracted, and the block's
+       dynamic IR drop has not been analysed (section Decoupling capacitance).
    * - chip-level checks
      - flat timing with the chip, a sparser chip grid and the abstract in the
        chip's router, as listed in section Not checked

@@ -19,7 +19,7 @@ normalized correlation peak. One 64-bit result leaves for each of the 30
 position pairs of a row. The block is one flat hard macro in IHP SG13G2 (top
 module ``sws``) closed at 143 MHz at the slow corner (1.08 V, 125 C), with hold
 also closed at the fast corner. It holds six ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-SRAMs and, at ``CORR_LANES = 2``, 59,683 placed cells (run route-20, section
+SRAMs and, at ``CORR_LANES = 2``, 53,437 placed cells (run eco-9, section
 Size). A partition was rejected because the hold enable, the twiddle bus and
 the reference-sample broadcast span the block as single-cycle nets.
 
@@ -115,58 +115,84 @@ unit has been measured on its own.
 Size
 ----
 
-The planned size is 59,683 placed cells with 890,128 um2 of cell area, beside
+The planned size is 53,437 placed cells with 780,226 um2 of cell area, beside
 the six SRAMs (559,083 um2). Placed cells are counted as sign-off counts them,
 without fill, decap and tap cells and without the SRAMs. The figures are those
-of run route-20, the released layout, and each row of the table below is one
-line of ``make cell-breakdown`` on its final database.
+of release 1.1's layout (run eco-9), and each row of the table below is one
+line of ``make cell-breakdown`` on its final database, beside release 1.0's
+(run route-20, which release 1.0.1 kept).
 
 The requirements' estimate of about 33,000 placed cells was made before the
 design, so it is corrected here rather than missed. ``CORR_LANES`` is already
 at its lowest value of 2. The butterfly lanes and peak picking are larger than
 their estimates (section Units). The kit has no flip-flop without a reset pin,
-so every datapath flop holds its RESET_B high through a tie cell of its own.
-Hold repair, timing and electrical repair and the clock tree add the rest.
+so every datapath flop holds its RESET_B high through a tie cell, shared by up
+to eight flops within 40 um. Hold repair, timing and electrical repair and the
+clock tree add the rest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 56 22 22
+   :widths: 40 15 15 15 15
 
    * - part
-     - placed cells
-     - cell area (um2)
+     - release 1.1 cells
+     - release 1.1 area (um2)
+     - release 1.0 cells
+     - release 1.0 area (um2)
    * - logic cells from synthesis
+     - 39,357
+     - 365,603
      - 39,357
      - 365,700
    * - flops, every one a scan flop
      - 4,807
+     - 306,080
+     - 4,807
      - 306,068
-   * - tie cells holding a flop's RESET_B high, one flop each
+   * - tie cells holding flops' RESET_B high
+     - 586
+     - 4,253
      - 4,374
      - 31,745
    * - other tie cells (SRAM mask and test inputs, two synchronizer inputs,
-       two output bits)
+       two output bits, and shared ties that also hold flops)
+     - 223
+     - 1,618
      - 1,240
      - 8,999
    * - hold delay cells
+     - 1,311
+     - 21,408
      - 1,664
      - 27,173
    * - repair buffers and inverters
+     - 6,048
+     - 64,435
      - 6,019
      - 65,168
    * - clock tree buffers and inverters
+     - 1,008
+     - 14,853
      - 2,123
      - 83,290
    * - clock gates
      - 57
      - 1,758
+     - 57
+     - 1,758
    * - antenna diodes
+     - 40
+     - 218
      - 42
      - 229
    * - placed cells
+     - 53,437
+     - 780,226
      - 59,683
      - 890,128
    * - SRAMs, not counted as placed cells
+     - 6
+     - 559,083
      - 6
      - 559,083
 
@@ -175,14 +201,14 @@ for 700,000 um2 of cell area (flops counted as scan flops, tie cells included,
 ABC buffers left out), and the frozen RTL gives 709,369 um2, so the outline is
 as planned (section Floorplan).
 
-Each reset tie drives one RESET_B pin, because the flow's tie repair in the
-floorplan step places a tie cell for every pin. One tie could serve several
-neighbouring flops instead. With up to eight flops to a tie inside each 40 um
-square of the route-20 placement, 906 ties would remain, so 3,468 cells and
-25,169 um2 of cell area would go (``make cell-breakdown``). Eight flops to every
-tie regardless of distance would leave 547 ties, which bounds the saving at
-3,827 cells and 27,775 um2, 3.1% of the cell area. The outline would not
-change. Whether sharing is safe on this kit was assessed as follows.
+In release 1.0 each reset tie drove one RESET_B pin, because the flow's tie
+repair in the floorplan step places a tie cell for every pin. Release 1.1 shares
+them once the cells are placed (``flow/share_ties.tcl``, after global placement):
+the loads of each tie master go in groups of up to eight, the library's fanout
+limit, that fit in a 40 um square, and one tie stays for each group at the
+group's centre. The 5,612 tied pins went from 5,612 ties to 807, and the two
+ties on output ports stay as they were (``runs/cell-breakdown.rst``). The
+outline did not change. Sharing was assessed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +225,7 @@ change. Whether sharing is safe on this kit was assessed as follows.
    * - the kit's rules for tie cells
      - The kit's Liberty, netlists and release notes set no limit on the loads
        of one tie cell beyond those defaults. The kit's layout rules have not
-       been searched for such a rule, which must be done before the change.
+       been searched for such a rule.
    * - gate oxide and ESD
      - Tie cells exist so that no gate is wired straight to a supply rail,
        where a supply transient or an ESD event would reach the gate oxide with
@@ -207,8 +233,8 @@ change. Whether sharing is safe on this kit was assessed as follows.
        hangs on a transistor's drain. No tie net may be joined to VDD, and
        sign-off's antenna check covers the longer tie nets like any other net.
    * - fanout limit of 8
-     - A tie may drive at most eight RESET_B pins, or sign-off's fanout check
-       fails on its output. The estimate above keeps to eight.
+     - A tie drives at most eight pins, or sign-off's fanout check fails on its
+       output. The tie step keeps to eight.
    * - scan and test
      - A defect that holds a tie output low keeps every flop of its group in
        reset, so each chain through them shifts only zeros. The chain test
@@ -223,11 +249,9 @@ change. Whether sharing is safe on this kit was assessed as follows.
    * - equivalence and electrical checks
      - Every RESET_B still sees a constant 1, so the function is unchanged.
        Sign-off's equivalence check must still prove the new netlist against
-       the RTL, and its slew, capacitance and fanout checks must pass on the
-       new tie nets.
+       the RTL, and its slew, capacitance and fanout checks pass on the tie
+       nets (sign-off of release 1.1).
 
-Shared reset ties are not part of this release. They would need a change of
-the flow's tie step, a new placement and route, and a full sign-off run.
 
 Formats
 =======
@@ -1093,7 +1117,7 @@ node or buffers a clock pin keeps the limit.
    * - quantity
      - target
      - limit
-     - route-25 before its ECO, slow (fast)
+     - release 1.1 (eco-9), slow (fast)
    * - insertion delay over every ``clk`` sink
      - 2.55 ns
      - 2.7 ns
@@ -1107,7 +1131,10 @@ The clock nets are routed from Metal4 up, where the wire resistance is a
 quarter of Metal2's. The latest sinks are the control registers of I0
 (``access_enable``, ``read_pending``). Release 1.0's tree, with the builder's ``sg13g2_buf_16`` below
 the gates, read 2.103 to 2.499 ns and 0.395 ns on route-22
-(``runs/clock-tree.rst``, ``runs/closure.rst``).
+(``runs/clock-tree.rst``, ``runs/closure.rst``). The tree has 1,008 clock
+buffers and inverters (2,123 in release 1.0), and the clock network takes
+8.39 mW of the workload's 43.97 mW at the typical corner (30.49 of 66.43 mW in
+release 1.0; signoff-10 and signoff-8).
 
 The six A_CLK pins are sinks like any other and get no planned lead. The read
 path has about 0.85 ns of slack with the read register at the pins, and a lead
@@ -1158,8 +1185,8 @@ limit (32.4 mV) for each rail. The 3% is the block's share of the chip's
 budget, and the chip grid's own drop adds to it. The drop is measured with the
 power of the workload run, fed only where the chip's TopMetal2 straps cross the
 TopMetal1 straps, with the chip grid that the integration notes state (section
-Chip grid). It is 0.832 mV on VSS and 0.765 mV on VDD at the typical corner,
-0.069% and 0.064% of its 1.2 V (signoff-8).
+Chip grid). It is 0.546 mV on VSS and 0.901 mV on VDD at the typical corner,
+0.046% and 0.075% of its 1.2 V (signoff-10).
 
 Timing closure
 ==============
@@ -1188,7 +1215,12 @@ after global route, but its layouts did not route clean (route-16, route-18).
 An ECO round repairs timing only where it misses, and ends the loop when sign-off's
 extraction shows setup and hold met at both corners, no pin over the kit's
 transition or capacitance limits, no clock pin over 170 ps and no clock net over
-eight loads (``make eco``).
+eight loads, and the detailed router's report of the layout has no marker
+(``make eco``). A round mends load and slew with buffers and upsized drivers of
+its own, not with the resizer's design repair, which counts antenna diodes as
+loads; it mends setup by sizing and pin swaps only, and takes the wires off
+every net that a router marker names so that the router lays them anew
+(``runs/eco-9.rst``).
 
 Verification
 ============

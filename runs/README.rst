@@ -569,13 +569,59 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      - 0
      - 780,226
      - eco-9.rst
+   * - signoff-10
+     - sign-off of eco-9 with --record, beside route-26: SIGNOFF PASS, 30 checks passed; workload power 43.97 mW, clock network 8.39 mW; every own check passes
+     - +0.193
+     - 0.000
+     - 0.074 (fast)
+     -
+     - 0
+     - 780,226
+     - signoff-10.rst
+   * - release-3
+     - signoff run --release on eco-9's build, a trial ahead of the release run: SIGNOFF PASS, 31 checks passed, the record check among them
+     - +0.193
+     - 0.000
+     - 0.074 (fast)
+     -
+     - 0
+     - 780,226
+     - signoff-10.rst
+   * - route-26
+     - make signoff NUM_CORES=8 SIGNOFF_ARGS=--record at ad0a9f2 from a clean checkout, the release run of 1.1: base layout equal to route-25's and final layout equal to eco-9's byte for byte; every own check passes; 3 h 41 min
+     - +0.193
+     - 0.000
+     - 0.074 (fast)
+     - 0
+     - 0
+     - 780,226
+     - route-26.rst
+   * - signoff-11
+     - sign-off of route-26 with --record: SIGNOFF PASS, 30 checks passed; every figure equal to signoff-10's
+     - +0.193
+     - 0.000
+     - 0.074 (fast)
+     -
+     - 0
+     - 780,226
+     - route-26.rst
+   * - release-4
+     - signoff run --release on route-26's build: SIGNOFF PASS, 31 checks passed, the record check among them
+     - +0.193
+     - 0.000
+     - 0.074 (fast)
+     -
+     - 0
+     - 780,226
+     - route-26.rst
 
 .. image:: route.png
 
-``route.png`` is route-20's routed layout, which route-22 and route-23 reproduced, written by
-``flow/route_image.tcl`` and reduced to 64 colours. ``place.png`` is the placement of place-7.
-``route-25.png`` is route-25's base layout before its ECO, written the same way and reduced to
-64 colours by ImageMagick's ``convert -colors 64``.
+``route.png`` is the routed layout of release 1.1, eco-9's final layout, written by
+``flow/route_image.tcl`` and reduced to 64 colours by ImageMagick's ``convert -colors 64``.
+``route-20.png`` is route-20's routed layout, which route-22 and route-23 reproduced (release 1.0
+and 1.0.1), written the same way. ``place.png`` is the placement of place-7. ``route-25.png`` is
+route-25's base layout before its ECO, written the same way.
 
 ``cell-breakdown.rst`` is not a flow run. It counts the placed cells of eco-2, route-20 and route-25 by
 origin with ``make cell-breakdown``. ``decap.rst`` traces the M1.b fault of decap cells on route-23's

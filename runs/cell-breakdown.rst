@@ -164,6 +164,11 @@ placement log). Shared ties that also drive SRAM pins count as other tie cells, 
 serve 4,054 of the 4,374 tied flops. A tie moves by a few microns in legalization, so a group
 spans up to 56.5 um after detailed placement.
 
+Release 1.1's final layout (eco-9, ``make cell-breakdown`` on its ECO database) has one cell more
+than route-25's base layout, the ECO's buffer at W0's ``A_DOUT[0]``: 6,048 repair buffers and
+inverters (64,434.8 um2) and 53,437 placed cells with 780,226.5 um2 of cell area. Every other row
+is as in the table.
+
 The hold cells fell from 1,664 to 1,311 with the new tree. Which hold paths gained was not traced.
 The repair buffers are as many
 as before, about 1,700 of them from the flow's 1.0 ns transition target (``runs/closure.rst``),

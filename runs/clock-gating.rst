@@ -2,12 +2,14 @@ Clock gating in the workload run
 ================================
 
 The block has 57 clock gates (``sg13g2_slgcp_1`` behind ``sws_clock_gate``) on ``clk`` and none
-on ``ring_clk``. Their share was read from signoff-6, the sign-off of eco-2: the activity of the
-bench run ``test=workload`` on the final netlist (two rows, 59,056 ``clk`` cycles, 412.8 us), the
-final netlist and the figures of ``report.json``. The tables below are the output of
-``python3 scripts/clock_gating.py build/signoff/sws-eco2``. Run ir-1 repeats the same workload on
-the same layout and gives the same tables. On route-22, the released layout, the same command on
-signoff-8 gives the same gate and unit tables and a clock power of 30.49 mW of 66.43 mW (45.9%).
+on ``ring_clk``. The tables below are the output of ``python3 scripts/clock_gating.py
+build/signoff/sws`` on signoff-10, the sign-off of release 1.1's layout (eco-9): the activity of
+the bench run ``test=workload`` on the final netlist (two rows, 59,056 ``clk`` cycles, 412.8 us),
+the final netlist and the figures of ``report.json``. The gate and unit tables are the same as
+those of signoff-6 (eco-2) and signoff-8 (route-22, release 1.0), since the RTL and the workload
+did not change. The clock power is not: 8.39 mW of 43.97 mW (19.1%) on signoff-10, against
+30.49 mW of 66.43 mW (45.9%) on signoff-8 and 30.52 mW of 66.08 mW on signoff-6, with the clock
+tree of release 1.1 built from its sinks (``runs/clock-tree.rst``).
 
 A gate's duty is the number of clock edges on its GCLK over those on its CLK. The time for which
 its GATE pin is high agrees with it for every gate to within 0.001%, because every enable is
@@ -107,13 +109,15 @@ of all ``clk`` flops, flop by flop, and 49.0% of those of the gated flops::
 
     clk: 286 flops and 6 SRAMs ungated, 57 gates
     ring_clk: 73 flops and 0 SRAMs ungated, 0 gates
+    clk flops: 4734, of which 4448 behind a gate
     flop clock edges held off: 46.0% of all clk flops, 49.0% of the gated flops
-    clock power: 30.52 mW of 66.08 mW, 46.2%
+    enabled cycles against the time GATE is high: at most 0.000% apart
+    clock power: 8.39 mW of 43.97 mW, 19.1%
 
 The ungated ``clk`` flops are the output stream (195), part of the input stream (82), six in the
 sequencer, one in the correlator feed and the two of the reset synchronizer. The six SRAM clock pins
 are not gated, and a macro without A_MEN is idle. The clock network, its buffers and gates, takes
-30.52 mW of the 66.08 mW of the run, 46.2%, at the typical corner.
+8.39 mW of the 43.97 mW of the run, 19.1%, at the typical corner (signoff-10).
 
 Mostly off are the units that act once a row or once a result: the input banks I0 and I1 and the
 input stream (97% and 99% held off, written only while a frame arrives), the capture and result
@@ -125,7 +129,7 @@ working banks W0 to W3 hold off 71%.
 The control gate of every unit and the single gates of both butterfly lanes (483 flops each) and of
 the mask unit (59 flops) follow the hold enable only. The output stream never filled in this run
 (``m_axis_tready`` high 99.998% of the time), so these gates were on in every cycle. The butterfly
-flops alone draw 7.1 mW (``power/instances.tsv``), although the transform passes take only about 40%
+flops alone draw 7.0 mW (``power/instances.tsv`` of signoff-10), although the transform passes take only about 40%
 of the cycles, the duty of the sequencer's pipeline gate, which is on only while a pass runs or
 drains. Gating the 1,025 butterfly and mask flops with the pass enable would hold off about 13% more
 of the ``clk`` flop edges. That figure is the arithmetic of the table, not a measured run, and the

@@ -151,6 +151,24 @@ the nets, 3.1 mW. The script's total for route-23 is within 1 mW of sign-off's 3
 takes each clock buffer's own toggle count from the workload, where the script gives every buffer
 below a gate the gate's output activity.
 
+On release 1.1's final layout (eco-9, one buffer more than route-25's base layout and nine nets
+rerouted), with sign-off's typical extraction and signoff-10's workload activity, the script reads
+8.31 mW, and sign-off's own clock figure is 8.39 mW of the workload's 43.97 mW (signoff-10),
+against 30.49 of 66.43 mW in release 1.0.1::
+
+    component   cells   internal       nets  sink pins    leakage      total
+    trunk           9      0.190      0.213      0.000     0.0000      0.403
+    taps           11      0.232      0.272      0.000     0.0000      0.504
+    gates          57      0.203      0.038      0.000     0.0000      0.241
+    roots          66      0.225      0.249      0.000     0.0000      0.474
+    mid           105      0.782      0.834      0.000     0.0001      1.616
+    leaves        617      1.347      1.468      1.572     0.0002      4.387
+    balance       181      0.498      0.189      0.000     0.0000      0.687
+    all          1046      3.476      3.263      1.572     0.0004      8.312 (mW)
+
+``make check-clock-tree`` on the same layout reads 1.945 to 2.304 ns (skew 0.359 ns) at slow and
+0.857 to 1.036 ns (skew 0.179 ns) at fast, as on route-25's base layout.
+
 Release 1.0 tree
 ----------------
 
