@@ -5,6 +5,13 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 
 WORK ?= build/flow
+# the flow implements the layout at the 150 MHz grade's period, in ns (flow/config.mk), and
+# sign-off times it at both grades
+export SWS_PERIOD := $(shell sed -n 's/^export SWS_PERIOD ?= //p' flow/config.mk)
+# the speed grades, each a sign-off configuration, and a grade's core clock period in ns as its
+# configuration sets it for both modes
+GRADES := sws_150 sws
+grade_period = $(shell sed -n 's/^vars = { SWS_PERIOD = "\([0-9.]*\)" }$$/\1/p' signoff/$(1).toml | sort -u)
 RESULTS := $(WORK)/results/ihp-sg13g2/sws/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/sws/base
 STAMPS := $(WORK)/stamps
@@ -22,14 +29,14 @@ SDC := flow/sws_flow.sdc flow/sws_func.sdc flow/sws_interfaces.sdc
 SYNTH_INPUTS := design.json $(RTL) flow/config.mk $(SDC)
 FLOORPLAN_INPUTS := flow/set_rc.tcl flow/floorplan.py flow/floorplan.toml flow/post_floorplan.tcl flow/macro_place.tcl \
 	flow/make_tracks.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
-PLACE_INPUTS := flow/rebuffer_chains.tcl flow/scan_stitch.tcl flow/share_ties.tcl flow/io_constraints.tcl flow/pre_detail_place.tcl \
+PLACE_INPUTS := flow/rebuffer_chains.tcl flow/scan_stitch.tcl flow/share_ties.tcl flow/read_registers.tcl flow/post_global_place.tcl flow/io_constraints.tcl flow/pre_detail_place.tcl \
 	flow/post_place.tcl flow/place_image.tcl
 CTS_INPUTS := flow/cts.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_report.tcl
 ROUTE_INPUTS := flow/fastroute.tcl flow/decap.tcl
 FINISH_INPUTS := flow/final_corners.tcl flow/route_image.tcl
 ECO_INPUTS := flow/eco.tcl flow/final_corners.tcl flow/decap.tcl
 
-.PHONY: all synth floorplan place cts route finish eco early check-floorplan check-floorplan-selftest bench bench-selftest ci \
+.PHONY: all synth floorplan place cts route finish eco early early-150 ci-bench ci-layout check-floorplan check-floorplan-selftest bench bench-selftest ci \
 	signoff signoff-checks clean FORCE
 
 all: place
@@ -167,17 +174,23 @@ SIGNOFF_CHECKS ?=
 signoff-checks: eco $(SIGNOFF_CHECKS)
 
 # every stage from a clean tree and the hand-off views, then every check of the sign-off command on
-# the ECO's layout and the project's own checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
+# the ECO's layout at each speed grade, one after the other, and the project's own checks at both
+# grades; SIGNOFF_ARGS=--record renews each grade's row of runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff: clean
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory -j $(NUM_CORES) views
-	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/sws; status=$$?; \
-		$(MAKE) --no-print-directory -k signoff-checks || status=1; exit $$status
+	status=0; for grade in $(GRADES); do \
+		$(SIGNOFF) run signoff/$$grade.toml -D work=$(WORK) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$$grade \
+			|| status=1; \
+	done; $(MAKE) --no-print-directory -k signoff-checks || status=1; exit $$status
 
-# sign-off's constraint checks on the placed database
+# sign-off's constraint checks on the placed database, for each grade
 early: place
 	$(SIGNOFF) run signoff/sws.toml -D work=$(WORK) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+early-150: place
+	$(SIGNOFF) run signoff/sws_150.toml -D work=$(WORK) --early $(RESULTS)/3_place.odb --out build/signoff/early-150
 
 # floorplan and scan targets on the placed design
 check-floorplan: place
@@ -226,8 +239,23 @@ bench-selftest:
 			echo "the backpressure run failed, but not on exactly the three rows of backpressure1"; exit 1; fi; \
 		echo "the backpressure run failed as it should on bit 13 of word 17 of backpressure1"
 
-ci: bench bench-selftest place early check-floorplan check-floorplan-selftest
+# The bench checks and the flow to placement run side by side, the flow on CI_FLOW_CORES threads
+# and the bench on the rest; the checks on the placed database then run together.
+CI_FLOW_CORES ?= 8
+CI_BENCH_CORES = $(shell n=$$(( $(NUM_CORES) - $(CI_FLOW_CORES) )); echo $$(( n < 2 ? 2 : n )))
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-layout
+
+ci-bench:
+	$(MAKE) --no-print-directory bench NUM_CORES=$(CI_BENCH_CORES)
+	$(MAKE) --no-print-directory bench-selftest
+
+ci-layout:
+	$(MAKE) --no-print-directory place NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) --no-print-directory -j 4 early early-150 check-floorplan check-floorplan-selftest NUM_CORES=$(CI_FLOW_CORES)
 
 clean:
-	rm -rf $(WORK) build/signoff/early build/signoff/bench build/signoff/sws build/signoff/parasitics-* build/selftest \
+	rm -rf $(WORK) build/signoff/early build/signoff/early-150 build/signoff/bench build/signoff/sws build/signoff/sws_150 \
+		build/signoff/parasitics-* build/selftest \
 		$(VIEWS) $(VIEWS_RUN) $(VIEWS_EXTRACTION)

@@ -12,7 +12,7 @@ OPENROAD_CHECK = openroad -no_init -exit -threads 4
 
 .PHONY: check-scan check-scan-selftest check-four-state check-four-state-selftest check-clock-tree \
 	check-clock-tree-selftest check-critical-paths check-critical-paths-selftest checks selftests \
-	cell-breakdown cell-breakdown-selftest clock-power
+	cell-breakdown cell-breakdown-selftest clock-power grade-classes
 
 SIGNOFF_CHECKS = checks selftests
 
@@ -68,16 +68,19 @@ check-clock-tree-selftest:
 	fi
 	@echo "clock_tree.tcl failed as it should:"; grep '^FAIL' $(CHECKS)/clock_tree_bad.log
 
-# hold enable, twiddle and reference sample: setup and hold at both corners in both modes, on the
-# final layout with its extraction at each corner, or estimated on an earlier database
+# hold enable, twiddle and reference sample: setup and hold at both corners in both modes at each
+# speed grade's period, on the final layout with its extraction at each corner, or estimated on an
+# earlier database
 check-critical-paths:
 	@test -n "$(PATHS_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
-	@status=0; for mode in func shift; do for corner in slow fast; do for check in setup hold; do \
+	@status=0; for grade in $(foreach grade,$(GRADES),$(grade):$(call grade_period,$(grade))); do \
+		period=$${grade#*:}; test -n "$$period" || { echo "no period for $${grade%%:*}"; exit 1; }; \
+		for mode in func shift; do for corner in slow fast; do for check in setup hold; do \
 		spef=$(dir $(PATHS_DB))6_final_$$corner.spef; test -f $$spef || spef=; \
-		echo "mode $$mode"; \
-		PATHS_DB=$(PATHS_DB) PATHS_CORNER=$$corner PATHS_CHECK=$$check PATHS_SDC=flow/sws_$$mode.sdc PATHS_SPEF=$$spef \
-			$(OPENROAD_CHECK) scripts/critical_paths.tcl || status=1; \
-	done; done; done; exit $$status
+		echo "grade $${grade%%:*}, period $$period ns, mode $$mode"; \
+		SWS_PERIOD=$$period PATHS_DB=$(PATHS_DB) PATHS_CORNER=$$corner PATHS_CHECK=$$check PATHS_SDC=flow/sws_$$mode.sdc \
+			PATHS_SPEF=$$spef $(OPENROAD_CHECK) scripts/critical_paths.tcl || status=1; \
+	done; done; done; done; exit $$status
 
 # A two-cycle setup path from the hold register must fail at each corner. Its hold check moves
 # to the launch edge's next cycle as well, so the fast corner sees it too.
@@ -119,3 +122,20 @@ POWER_SPEF ?=
 clock-power:
 	@test -n "$(POWER_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
 	POWER_DB=$(POWER_DB) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) $(OPENROAD_CHECK) scripts/clock_power.tcl
+
+# the path classes that the grades bind on, setup at slow and hold at fast, at each grade's period,
+# on the final layout with its extraction at each corner, or estimated on an earlier database: a
+# record for runs/ and not a sign-off check (scripts/grade_classes.tcl)
+CLASSES_DB ?= $(LATEST_DB)
+grade-classes:
+	@test -n "$(CLASSES_DB)" || { echo "no database in $(CHECK_RESULTS)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@status=0; for grade in $(foreach grade,$(GRADES),$(grade):$(call grade_period,$(grade))); do \
+		for check in slow:setup fast:hold; do \
+		spef=$(dir $(CLASSES_DB))6_final_$${check%:*}.spef; test -f $$spef || spef=; \
+		out=$(CHECKS)/classes_$${grade%%:*}_$${check#*:}.txt; \
+		SWS_PERIOD=$${grade#*:} TIMING_DB=$(CLASSES_DB) TIMING_CORNER=$${check%:*} TIMING_CHECK=$${check#*:} \
+			TIMING_SDC=flow/sws_func.sdc TIMING_SPEF=$$spef $(OPENROAD_CHECK) scripts/grade_classes.tcl > $$out 2>&1 \
+			|| { tail -3 $$out; status=1; }; \
+		grep '^#\|^[A-Za-z].* | ' $$out; \
+	done; done; exit $$status

@@ -4,6 +4,9 @@ export PLATFORM = ihp-sg13g2
 
 # paths count from the project's root, where make runs
 export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The layout serves two speed grades, 150 MHz and 143 MHz, and the flow implements the faster:
+# the constraints read the core clock's period, in ns, from SWS_PERIOD.
+export SWS_PERIOD ?= 6.66
 # the functional mode with the flow's own repair target
 export SDC_FILE = flow/sws_flow.sdc
 export SWS_SDC_FILE = flow/sws_flow.sdc
@@ -26,7 +29,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 6990
+export ABC_CLOCK_PERIOD_IN_PS = $(shell python3 -c 'print(round($(SWS_PERIOD) * 1000))')
 
 # floorplan, from the generator's output for the measured cell area
 -include $(WORK_HOME)/floorplan/sws_floorplan.mk
@@ -53,8 +56,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 # The floorplan's tie repair gives every tied pin a tie cell of its own. Once the loads are
-# placed, up to eight loads within 40 um share one tie.
-export POST_GLOBAL_PLACE_TCL = flow/share_ties.tcl
+# placed, up to eight loads within 40 um share one tie; then each SRAM's read register moves
+# beside its A_DOUT pin (flow/read_registers.tcl).
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = flow/pre_detail_place.tcl
 export PRE_IO_PLACEMENT_TCL = flow/io_constraints.tcl
 export POST_DETAIL_PLACE_TCL = flow/post_place.tcl

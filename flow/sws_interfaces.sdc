@@ -61,9 +61,10 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[8]}]
 # crossings between clk and ring_clk
 # The settings handshake passes request and acknowledge through two-flop synchronizers and holds the
 # snapshot steady from the request until the acknowledge is seen, so these paths need only a bound on
-# their wire and cell delay, one core clock period in each direction, and no hold check.
-set_max_delay 6.99 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 6.99 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# their wire and cell delay, one functional core clock period (core_period, set by the mode's
+# constraints from the speed grade) in each direction, and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # hold is meaningless between asynchronous clocks, the bound above stays
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,4 +1,10 @@
 # clocks
+# The crossing bounds in the shared interface constraints are one functional core period, that of
+# the speed grade (SWS_PERIOD, in ns), in shift as in functional operation.
+if {![info exists ::env(SWS_PERIOD)]} {
+  error "SWS_PERIOD, the core clock's functional period in ns, is not set"
+}
+set core_period $::env(SWS_PERIOD)
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 

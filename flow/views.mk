@@ -25,8 +25,10 @@ LIBERTY_fast_1p32V_m40C = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_f
 	$(filter %_fast_1p32V_m55C.lib,$(SRAM_LIBS))
 
 VIEWS_TIMING := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/sws_$(mode)_$(corner).lib))
+# the hand-off constraints of each speed grade and mode: sws_MODE.sdc at 143 MHz, sws_150_MODE.sdc at 150 MHz
+VIEWS_HANDOFF_SDC := $(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(grade)_$(mode).sdc))
 VIEWS_FILES := $(VIEWS)/sws.gds $(VIEWS)/sws.lef $(VIEWS_TIMING) $(VIEWS)/sws.v $(VIEWS)/sws_max_rc.spef \
-	$(VIEWS)/sws_min_rc.spef $(foreach mode,$(VIEWS_MODES),$(VIEWS)/sws_$(mode).sdc)
+	$(VIEWS)/sws_min_rc.spef $(VIEWS_HANDOFF_SDC)
 
 .PHONY: views views-commit check-views check-views-selftest
 
@@ -107,17 +109,22 @@ $(VIEWS)/sws_$(1)_$(2).lib: flow/liberty_view.py $(foreach step,$(VIEWS_STEPS),$
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 
-# constraints of each mode with the port budgets resolved against the slow corner's clock arrivals
-$(VIEWS)/sws_%.sdc: flow/handoff_sdc.tcl flow/sws_%.sdc flow/sws_interfaces.sdc $(VIEWS_DB) \
+# constraints of each grade and mode with the port budgets resolved against the slow corner's clock
+# arrivals, at the grade's period
+define handoff_sdc
+$(VIEWS)/$(1)_$(2).sdc: flow/handoff_sdc.tcl flow/sws_$(2).sdc flow/sws_interfaces.sdc signoff/$(1).toml $(VIEWS_DB) \
 		$(LIBERTY_slow_1p08V_125C) $(VIEWS_PARASITICS)/slow_1p08V_125C.spef
-	@mkdir -p $(@D) $(VIEWS_RUN)
-	VIEWS_DB=$(VIEWS_DB) VIEWS_SDC=flow/sws_$*.sdc VIEWS_LIBRARY_FILES="$(LIBERTY_slow_1p08V_125C)" \
-		VIEWS_SPEF=$(VIEWS_PARASITICS)/slow_1p08V_125C.spef VIEWS_OUT=$@ \
-		$(OPENROAD_VIEWS) flow/handoff_sdc.tcl > $(VIEWS_RUN)/sws_$*_sdc.log 2>&1 \
-		|| { tail -5 $(VIEWS_RUN)/sws_$*_sdc.log; exit 1; }
+	@mkdir -p $$(@D) $(VIEWS_RUN)
+	SWS_PERIOD=$(call grade_period,$(1)) VIEWS_DB=$(VIEWS_DB) VIEWS_SDC=flow/sws_$(2).sdc \
+		VIEWS_LIBRARY_FILES="$(LIBERTY_slow_1p08V_125C)" VIEWS_SPEF=$(VIEWS_PARASITICS)/slow_1p08V_125C.spef VIEWS_OUT=$$@ \
+		$(OPENROAD_VIEWS) flow/handoff_sdc.tcl > $(VIEWS_RUN)/$(1)_$(2)_sdc.log 2>&1 \
+		|| { tail -5 $(VIEWS_RUN)/$(1)_$(2)_sdc.log; exit 1; }
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(eval $(call handoff_sdc,$(grade),$(mode)))))
 
-# the LEF and Liberty views are committed, with the pin table that the integration notes include
-views-commit: $(VIEWS)/sws.lef $(VIEWS_TIMING)
+# the LEF, Liberty and hand-off constraints are committed, with the pin table that the integration
+# notes include
+views-commit: $(VIEWS)/sws.lef $(VIEWS_TIMING) $(VIEWS_HANDOFF_SDC)
 	@mkdir -p views
 	cp $^ views/
 	python3 scripts/pin_table.py --lef views/sws.lef --out doc/pins.rst

@@ -83,7 +83,19 @@ foreach {count name} [list [llength $twiddle_registers] twiddle [llength $refere
 }
 
 set groups [dict create]
-dict set groups hold_enable [list -from [pins $hold_register CLK] -to [pins $gates GATE]]
+# the hold enable reaches the clock gates' enables and, through the banks' logic, the SRAMs'
+# memory and read enables
+set sram_enables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_enables [$inst getName]
+  }
+}
+if {[llength $sram_enables] != 6} {
+  fail "[llength $sram_enables] SRAMs in the database, expected 6"
+}
+set sram_enables [concat [pins $sram_enables A_MEN] [pins $sram_enables A_REN]]
+dict set groups hold_enable [list -from [pins $hold_register CLK] -to [concat [pins $gates GATE] $sram_enables]]
 dict set groups twiddle [list -to [pins $twiddle_registers D]]
 dict set groups reference_sample [list -from [pins $reference_registers CLK] -to [pins $lane_registers D]]
 
@@ -146,6 +158,10 @@ dict for {group arguments} $groups {
   }
   puts [format "%s %s: worst %s slack %.3f ns over %d endpoints, %s to %s" $status $group \
     [expr {$delay eq "max" ? "setup" : "hold"}] $slack [llength $constrained] $start $end]
+  if {$group eq "hold_enable"} {
+    set reached [lmap entry $constrained { if {![regexp {/A_(MEN|REN)$} [lindex $entry 0]]} continue; lindex $entry 0 }]
+    puts "  [llength $reached] of [llength $sram_enables] SRAM enable pins reached: [lsort $reached]"
+  }
   if {$unconstrained} {
     puts "  $unconstrained endpoints without a constrained path"
   }
