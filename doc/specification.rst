@@ -351,6 +351,13 @@ The inverse conjugates the twiddle by changing the signs of the cross terms in
 the multiplier. The stored value is never negated, because the conjugate of
 T[16] = -j would need +1.0, which Q1.15 cannot hold.
 
+The lane's input register holds the top output (a + b + 1) >>> 1, the
+differences a - b of both parts, and the cross differences that carry the
+inverse's sign, each in 17 bits, with the twiddle. They are formed in the cycle
+of the bank select, so that the multiplier's first stage starts from registered
+operands; the lane still takes one pair a cycle and its latency is unchanged
+(section Timing closure).
+
 Stage order
 -----------
 
@@ -497,7 +504,8 @@ and the reads of cycle c+1 the other pair.
    * - 2
      - read register at the macro's pins
    * - 3
-     - lane input register, twiddle and inverse flag registered with it
+     - lane input register: the half sum and the 17-bit differences of the two
+       words, formed after the bank select, and the twiddle
    * - 4, 5
      - multiplier stages
    * - 6

@@ -24,22 +24,50 @@ module sws_butterfly (
   );
 
   // lane input register
-  logic signed [15:0] a_re;
-  logic signed [15:0] a_im;
-  logic signed [15:0] b_re;
-  logic signed [15:0] b_im;
+  // The sum and the differences of the two words are formed ahead of the register, in the stage
+  // of the bank select, so that the multiplier's first stage starts from registered operands
+  // (design review, section Butterfly operand register).
+  logic signed [15:0] in_a_re;
+  logic signed [15:0] in_a_im;
+  logic signed [15:0] in_b_re;
+  logic signed [15:0] in_b_im;
+  logic signed [16:0] in_sum_re;
+  logic signed [16:0] in_sum_im;
+  logic signed [16:0] in_half_re;
+  logic signed [16:0] in_half_im;
+
+  assign in_a_re = a[15:0];
+  assign in_a_im = a[31:16];
+  assign in_b_re = b[15:0];
+  assign in_b_im = b[31:16];
+  assign in_sum_re = in_a_re + in_b_re;
+  assign in_sum_im = in_a_im + in_b_im;
+
+  // (sum + 1) >>> 1 always lies in [-32768, 32767], so the top output needs no clamp
+  assign in_half_re = (in_sum_re + 17'sd1) >>> 1;
+  assign in_half_im = (in_sum_im + 17'sd1) >>> 1;
+
+  logic signed [15:0] half_re;
+  logic signed [15:0] half_im;
+  logic signed [16:0] diff_re;
+  logic signed [16:0] diff_im;
+  logic signed [16:0] cross_re;
+  logic signed [16:0] cross_im;
   logic signed [15:0] w_re;
   logic signed [15:0] w_im;
-  logic               input_inverse;
 
+  // The inverse conjugates by flipping the signs of the cross terms, because the conjugate
+  // of W64^16 would need +1.0. The sign goes onto the difference (b - a instead of a - b),
+  // which is exact in 17 bits, so each part is a plain sum of two products.
   always_ff @(posedge gated_clk) begin
-    a_re <= a[15:0];
-    a_im <= a[31:16];
-    b_re <= b[15:0];
-    b_im <= b[31:16];
+    half_re <= in_half_re[15:0];
+    half_im <= in_half_im[15:0];
+    diff_re <= in_a_re - in_b_re;
+    diff_im <= in_a_im - in_b_im;
+    cross_re <= inverse ? in_a_im - in_b_im : in_b_im - in_a_im;
+    cross_im <= inverse ? in_b_re - in_a_re : in_a_re - in_b_re;
     w_re <= twiddle[15:0];
     w_im <= twiddle[31:16];
-    input_inverse <= inverse;
   end
 
   // 3:2 compressor, {carry, sum}
@@ -76,32 +104,6 @@ module sws_butterfly (
     level5[2] = level4[3];
     reduce = compress(level5[0], level5[1], level5[2]);
   endfunction
-
-  // sum and difference
-  logic signed [16:0] sum_re;
-  logic signed [16:0] sum_im;
-  logic signed [16:0] half_re;
-  logic signed [16:0] half_im;
-  logic signed [16:0] diff_re;
-  logic signed [16:0] diff_im;
-  logic signed [16:0] cross_re;
-  logic signed [16:0] cross_im;
-
-  assign sum_re = a_re + b_re;
-  assign sum_im = a_im + b_im;
-
-  // (sum + 1) >>> 1 always lies in [-32768, 32767], so the top output needs no clamp
-  assign half_re = (sum_re + 17'sd1) >>> 1;
-  assign half_im = (sum_im + 17'sd1) >>> 1;
-
-  assign diff_re = a_re - b_re;
-  assign diff_im = a_im - b_im;
-
-  // The inverse conjugates by flipping the signs of the cross terms, because the conjugate
-  // of W64^16 would need +1.0. The sign goes onto the difference (b - a instead of a - b),
-  // which is exact in 17 bits, so each part is a plain sum of two products.
-  assign cross_re = input_inverse ? a_im - b_im : b_im - a_im;
-  assign cross_im = input_inverse ? b_re - a_re : a_re - b_re;
 
   // Low twiddle byte. The multiplicands are offset by 2^16 to make every row positive, so the
   // carry-save pair fits 26 bits; the offset comes back in the correction term.
@@ -166,7 +168,7 @@ module sws_butterfly (
     first_low_sum_im <= low_tree_im[25:0];
     first_low_carry_im <= low_tree_im[59:34];
     first_correction <= correction;
-    first_top <= {half_im[15:0], half_re[15:0]};
+    first_top <= {half_im, half_re};
   end
 
   // high twiddle byte, sign row as one's complement
