@@ -32,11 +32,13 @@ foreach inst $ties {
 }
 
 # the ring_clk chain goes to scan_in[8] and scan_out[8]
-set ring_registers [lmap register [all_registers -edge_triggered -clock ring_clk] {get_full_name $register}]
+# The database keeps the escapes of bracketed names and the timer does not, so both are compared
+# without them.
+set ring_registers [lmap register [all_registers -edge_triggered -clock ring_clk] {string map {\\ {}} [get_full_name $register]}]
 proc chain_clock {block ring_registers bit} {
   set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
   foreach term [$net getITerms] {
-    if {[[$term getInst] getName] in $ring_registers} {
+    if {[string map {\\ {}} [[$term getInst] getName]] in $ring_registers} {
       return ring_clk
     }
   }

@@ -20,7 +20,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend gates [string map {\\ {}} [$inst getName]]/GATE
   }
 }
-set lane_inputs [cells {u_butterfly*.a_* u_butterfly*.b_*}]
+# the lane input register holds the two words, or their half sum and differences
+set lane_inputs [cells {u_butterfly*.a_* u_butterfly*.b_* u_butterfly*.half_* u_butterfly*.diff_* u_butterfly*.cross_*}]
 set classes [list \
   "SRAM read" [list -from $srams -to [cells u_bank_*.read_data*]] \
   "loop 1: bank access registers to SRAM" [list -from [cells u_bank_w*.access_*] -to [get_pins u_bank_w*.u_sram.memory/A_*]] \
