@@ -351,12 +351,12 @@ The inverse conjugates the twiddle by changing the signs of the cross terms in
 the multiplier. The stored value is never negated, because the conjugate of
 T[16] = -j would need +1.0, which Q1.15 cannot hold.
 
-The lane's input register holds the top output (a + b + 1) >>> 1, the
-differences a - b of both parts, and the cross differences that carry the
-inverse's sign, each in 17 bits, with the twiddle. They are formed in the cycle
-of the bank select, so that the multiplier's first stage starts from registered
-operands; the lane still takes one pair a cycle and its latency is unchanged
-(section Timing closure).
+The lane input register holds the two half sums (a + b + 1) >>> 1 in 16 bits,
+the differences and the cross differences with the inverse's sign in 17 bits,
+and the twiddle, so that the multiplier's first stage starts from registered
+differences. The inverse flag must therefore be valid with the read data at
+edge 3, as before. The lane still takes one pair a cycle and its latency is
+unchanged (section Timing closure).
 
 Stage order
 -----------
@@ -504,8 +504,9 @@ and the reads of cycle c+1 the other pair.
    * - 2
      - read register at the macro's pins
    * - 3
-     - lane input register: the half sum and the 17-bit differences of the two
-       words, formed after the bank select, and the twiddle
+     - lane input register with the half sums, the differences and the cross
+       differences formed after the bank select, the inverse's sign applied
+       before it, and the twiddle
    * - 4, 5
      - multiplier stages
    * - 6
@@ -1307,6 +1308,14 @@ Each change below was called for by a sign-off or flow report of a routed run
      - route-8: the select's fanout tree, the negation and the wire to W3 missed
        setup by 0.27 ns after the tree and at global route
        (``output_inner`` to ``u_bank_w3.access_write_data[41]``)
+   * - ``sws_butterfly``
+     - the half sums, differences and cross differences are formed ahead of
+       the lane input register, which holds them instead of a, b and the
+       inverse flag (35 flops more a lane)
+     - route-27, at 6.66 ns: the lane input to the multiplier's first stage
+       (``a_im`` to ``first_low_sum_re``) missed by 0.088 ns after the tree and
+       by 0.463 ns after global-route repair, while the stage before it, read
+       register to lane input, kept 3.86 ns at placement (``runs/route-27.rst``)
 
 The engine-idle buffer release of the interface specification (section Input
 buffer) moves one edge later with the write register. Row cycles are unchanged
@@ -1322,6 +1331,11 @@ with it, as a 3:2 core at 53% starting utilization of a measured cell area of
 (559,083 um2). That area was measured before the mask change of the table above.
 The frozen RTL measures 709,369 um2, which would give a core 0.48 um wider, at
 53.0% either way.
+
+The butterfly change of the table above came after the freeze, with its reason
+from route-27. It adds 70 scan flops (4,877 in all) and about 4,500 um2, and
+the outline, the pins and the macro placement stay as frozen, at 53.2%
+starting utilization.
 
 .. list-table::
    :header-rows: 1

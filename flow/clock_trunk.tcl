@@ -225,8 +225,18 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set width [[$gate getMaster] getWidth]
   $gate setLocation [expr {int($x) - $width}] [expr {int($y)}]
   $gate setPlacementStatus PLACED
-  set root [build_domain $sinks 8 [expr {$x + $width / 2}] $y]
-  [$root findITerm A] connect $gate_net
+  # Three levels of eight serve 512 sinks, so a larger domain gets a root for each part, each
+  # beside the gate and driven by it.
+  set parts [expr {int(ceil([llength $sinks] / 512.0))}]
+  if {$parts <= 1} {
+    set groups [list $sinks]
+  } else {
+    set groups [lmap group [split_items [lmap term $sinks {term_item $term}] $parts] {lmap item $group {lindex $item 3}}]
+  }
+  foreach group $groups {
+    set root [build_domain $group 8 [expr {$x + $width / 2}] $y]
+    [$root findITerm A] connect $gate_net
+  }
   lappend entries [$gate findITerm CLK]
 }
 

@@ -24,9 +24,8 @@ module sws_butterfly (
   );
 
   // lane input register
-  // The sum and the differences of the two words are formed ahead of the register, in the stage
-  // of the bank select, so that the multiplier's first stage starts from registered operands
-  // (design review, section Butterfly operand register).
+  // The half sums and the differences are formed ahead of the register, in the cycle of the bank
+  // select, which has time to spare, so that the multiplier's first stage starts from them.
   logic signed [15:0] in_a_re;
   logic signed [15:0] in_a_im;
   logic signed [15:0] in_b_re;

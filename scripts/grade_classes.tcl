@@ -27,6 +27,7 @@ set classes [list \
   "loop 1: bank access registers to SRAM" [list -from [cells u_bank_w*.access_*] -to [get_pins u_bank_w*.u_sram.memory/A_*]] \
   "loop 2: SRAM read (W banks)" [list -from [cells u_bank_w*.u_sram.memory] -to [cells u_bank_w*.read_data*]] \
   "loop 3: read register, bank select, lane input" [list -from [cells u_bank_w*.read_data*] -to $lane_inputs] \
+  "schedule to lane input register (inverse flag)" [list -from [cells u_sequencer.*] -to $lane_inputs] \
   "loop 4: lane input to multiplier stage 1" [list -from [concat $lane_inputs [cells u_butterfly*.w_*]] -to [cells u_butterfly*.first_*]] \
   "loop 5: multiplier stage 1 to stage 2" [list -from [cells u_butterfly*.first_*] -to [cells u_butterfly*.second_*]] \
   "loop 6: stage 2, add, round, saturate" [list -from [cells u_butterfly*.second_*] -to [cells {u_butterfly*.top* u_butterfly*.bottom*}]] \
