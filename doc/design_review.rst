@@ -234,3 +234,88 @@ have not been through a review of their own.
      - static drop along the Metal1 rails between TopMetal1 stacks
    * - ``CORR_LANES = 2``
      - row margin of 531 cycles, pair time of 544 cycles
+
+Butterfly operand register
+==========================
+
+The butterfly change for the 150 MHz grade (specification, section RTL changes
+after the first full run) was reviewed with the requirements, the
+specification and the change alone. The review ran the old and the new module
+side by side in Icarus for three runs of 60,000 cycles with random words,
+extreme values, random and slow inverse flags, hold about one cycle in eight
+and bursts of scan enable, and compared top and bottom every cycle in four
+states. It proved the old and new difference and half-sum logic equal with a
+Yosys SAT proof of a copy of that logic, checked the half sum's range over
+every possible sum, and counted the lane's flops with Yosys on the module
+alone. It did not read the flow's netlist, its timing or the clock-tree script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - id
+     - case
+     - severity
+     - fix, or reason for none
+     - status
+   * - B1
+     - Old and new lane outputs over 180,000 cycles, the inverse flag sampled
+       with a and b at the same gated edge, the datapath registers without
+       reset
+     - note
+     - none needed: 0 mismatches, and the difference logic is proved equal.
+       After power-up or scan the register can hold half sums and differences
+       that do not belong together, which four enabled edges flush, as the
+       outputs are qualified by control
+     - closed
+   * - B2
+     - Widths and signs: (a + b + 1) >>> 1 lies in [-32768, 32767] for every
+       sum, and both branches of the cross select take the 17-bit signed
+       context
+     - note
+     - none needed
+     - closed
+   * - B3
+     - Latency: four lane registers at edges 3 to 6, a word read at edge 1 is
+       written back at edge 8, 7 cycles, odd and within 8, one pair a cycle
+     - note
+     - none needed
+     - closed
+   * - B4
+     - The lane has one clock gate and 525 flops after the change, 490 before.
+       Three buffer levels of eight serve 512 sinks, so the root would drive
+       nine mid buffers, over the library's fanout limit of eight
+     - minor
+     - the tree script gives a gated domain over 512 sinks a root for each
+       part, each beside the gate, so every sink keeps three stages below it
+       (``flow/clock_trunk.tcl``); the RTL keeps one gate a lane
+     - fixed in the flow, to be seen on route-28's tree
+   * - B5
+     - 70 more scan flops, about 4,500 um2, take the starting utilization from
+       53.0% to about 53.2%; the size figures and the RTL changes table were
+       out of date
+     - minor
+     - the change is in the RTL changes table and the RTL freeze section;
+       the Size figures follow the run that builds it
+     - open until route-28's figures are in
+   * - B6
+     - The timing reason was not recorded, the stage before the register now
+       carries the long wire from the read register into the band, and the
+       inverse flag now drives 68 selects ahead of the register
+     - minor
+     - the reason is in the RTL changes table with route-27's figures, and the
+       path-class record (``scripts/grade_classes.tcl``) reports the read
+       register to lane input and the schedule to lane input paths on each run
+     - open until route-28's figures are in
+   * - B7
+     - The specification said every held value had 17 bits, while the half
+       sums have 16, and its pipeline row left out the cross differences and
+       the inverse's sign
+     - minor
+     - the text and the row are corrected
+     - closed
+   * - B8
+     - The RTL comment cited a document section
+     - note
+     - the comment gives the reason alone
+     - closed
