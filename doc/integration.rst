@@ -599,6 +599,13 @@ The figures come from ``make check-critical-paths`` on eco-9.
 Sign-off times both modes at the slow and fast corners with its own extraction
 and the constraints' 5% derates.
 
+The figures above are release 1.1's, at 6.99 ns. At 6.66 ns, the 150 MHz
+grade, release 1.1's layout misses setup by 0.137 ns on the SRAM reads
+(``runs/first-150.rst``). Release 1.2's layout is implemented at 6.66 ns and
+signed off at both periods. Its figures follow that sign-off; on route-28's
+base layout the flow's extraction reads 0.062 ns of setup at 6.66 ns and 0.066 ns
+of hold at fast (``runs/route-28.rst``).
+
 Views
 =====
 
@@ -634,10 +641,20 @@ sign-off run, with ``NUM_CORES`` jobs side by side.
    * - SPEF, maximum and minimum RC
      - ``sws_max_rc.spef``, ``sws_min_rc.spef``
      - sign-off's extraction at the slow and at the fast corner
-   * - SDC, ``func`` and ``shift``
-     - ``sws_func.sdc``, ``sws_shift.sdc``
-     - ``flow/handoff_sdc.tcl``, the mode's constraints with every budget's
-       reference register resolved at the slow corner
+   * - SDC, ``func`` and ``shift``, for each speed grade
+     - ``sws_func.sdc`` and ``sws_shift.sdc`` (143 MHz), ``sws_150_func.sdc``
+       and ``sws_150_shift.sdc`` (150 MHz)
+     - ``flow/handoff_sdc.tcl``, the mode's constraints at the grade's period
+       with every budget's reference register resolved at the slow corner
+
+A chip that clocks ``clk`` at 6.66 ns takes the 150 MHz grade's SDC, and one
+at 6.99 ns the 143 MHz grade's. The two differ in the period of ``clk`` and in
+the bounds that follow it, the reset pin's and the crossings' maximum delays,
+which are one functional period. The port budgets in nanoseconds, the LEF, the
+Liberty views, the netlist and the SPEF are the same for both grades, because
+the block's port timing does not depend on the period. The views committed in
+``views/`` are still release 1.1's, for 143 MHz, until release 1.2's layout is
+signed off.
 
 Liberty
 -------

@@ -1099,7 +1099,9 @@ The clock enters at the south-west corner. ``flow/clock_trunk.tcl`` builds the
 tree from the sinks up. Each clock gate is placed at the centre of its flops and
 drives a domain of three buffer levels: a root beside the gate, mid buffers for
 groups of up to eight leaves, and leaf buffers for groups of up to eight sinks,
-each at the centre of what it drives. The 286 ungated registers form five such
+each at the centre of what it drives. Three levels of eight serve 512 sinks,
+so a gate with more, as each butterfly lane's 525 flops, drives a root for each
+part of up to 512 by place. The 286 ungated registers form five such
 domains of up to 64 flops by place, and the SRAM clock pins one domain for each
 quadrant with a leaf for each pin, so every ``clk`` sink is the same number of
 stages below its gate or domain root. Each domain buffer is the smallest of
@@ -1145,9 +1147,12 @@ buffers and inverters (2,123 in release 1.0), and the clock network takes
 8.39 mW of the workload's 43.97 mW at the typical corner (30.49 of 66.43 mW in
 release 1.0; signoff-10 and signoff-8).
 
-The six A_CLK pins are sinks like any other and get no planned lead. The read
-path has about 0.85 ns of slack with the read register at the pins, and a lead
-would spend the skew budget without clearing input hold. The SRAM inputs need
+The six A_CLK pins are sinks like any other and get no planned lead, at either
+speed grade. With each read register beside its pin the reads keep 0.49 to
+0.51 ns at 6.66 ns (route-27 and route-28, the flow's extraction), so a lead
+would spend the skew budget for time that the read does not need; the SRAM
+inputs (3.6 ns of setup at 6.66 ns) and the hold enable into ``A_MEN`` and
+``A_REN`` (2.9 ns) would have lent it. The SRAM inputs need
 about 1.1 ns of hold at the slow corner (A_DIN 1.03 ns), so each of the 75 used
 inputs of a macro (A_ADDR, A_DIN, A_MEN, A_WEN, A_REN) takes one or two delay
 cells, 450 to 900 in all, counted in the repair allowance. A leaf drives at most
@@ -1214,10 +1219,40 @@ holds every pin to 1.0 ns (``flow/sws_flow.sdc``), because single-drive gates of
 the bank-select multiplexer carried 100 to 120 fF at up to 2 ns of slew on
 route-10 and set the worst paths. Sign-off keeps the kit's limit.
 
-A write into a bank is a register-to-register transfer from the band to the
-SRAM row in one cycle. On route-13 the worst such path has 0.103 ns of setup
-slack (W0), so the bank schedule keeps its read-to-write-back latency of 7
-cycles and the spare eighth cycle is not used.
+The layout serves two speed grades, 150 MHz (6.66 ns) and 143 MHz (6.99 ns).
+The flow implements it at 6.66 ns, and sign-off times the same layout once at
+each period (``signoff/sws_150.toml`` and ``signoff/sws.toml``). The constraints
+take the period from ``SWS_PERIOD``, and the reset and crossing bounds follow it.
+
+The butterfly loop has no spare cycle. Its read-to-write-back latency must be
+odd and at most 8 (section Memories and bank schedule), so it is 7, and every
+one of its seven stages must close in one period. A write into a bank is a
+register-to-register transfer from the band to the SRAM row in one cycle, and
+a read ends at a register beside the macro's pins.
+
+The read sets the floor. The kit's slow SRAM view gives ``A_DOUT`` 5.15 to
+5.29 ns after a sharp ``A_CLK`` over its load table, 5.41 to 5.55 ns with the
+5% late derate. With the read register's setup (0.31 to 0.36 ns), 0.21 ns of
+uncertainty and the derates on the clock branches below their common point
+(about 0.1 ns), a read needs about 6.0 to 6.2 ns with a perfect layout and the
+SRAM clocked with its registers. The flow places each read register beside its
+pin after global placement (``flow/read_registers.tcl``), because the
+wirelength-driven placer had pulled them up to 760 um towards the butterflies,
+and release 1.1's layout missed 6.66 ns there by 0.137 ns (``runs/first-150.rst``).
+
+The lane's input register holds the differences rather than the words, so the
+subtraction falls in the stage of the bank select, which had 3.5 ns to spare,
+and not in the multiplier's first stage, which met 6.66 ns by 2 ps without it
+(route-27, ``runs/route-27.rst``). On route-28 the loop's stages need 6.19 to
+6.22 ns from the read register to the lane output and 6.47 ns for the mask and
+write select into the bank access registers, which crosses from the band to
+the SRAM rows of the fixed macro placement. The worst path of the block, the
+write select's control from ``u_sequencer.early_load`` through repair's fanout
+trees into every W bank's data select, needs 6.60 ns (``runs/route-28.rst``).
+So this architecture, with its macro placement, reaches about 6.5 ns, the
+write-back across the floorplan, once that control is driven by a register for
+each bank; below about 6.2 ns the butterfly's stages and the read bind, and the
+read gains only by clocking the SRAMs early.
 
 Placement is wirelength-driven. Timing-driven placement gave better setup
 after global route, but its layouts did not route clean (route-16, route-18).

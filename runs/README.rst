@@ -6,7 +6,8 @@ use ideal clocks, tree runs the built tree, and both placement parasitics. Route
 flow's own figures after extraction, and sign-off runs those of ``signoff run`` (extracted at
 maximum and minimum RC, worst over both modes). Overflow is the global placer's final overflow
 up to placement and the global router's after it. DRC counts the router's markers on route runs
-and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
+and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill. Runs up to route-26
+are timed at the 143 MHz period (6.99 ns), and runs from first-150 on at the 150 MHz one (6.66 ns).
 
 .. list-table::
    :header-rows: 1
@@ -614,6 +615,33 @@ and the kit's deck on sign-off runs. Cell area leaves out SRAMs and fill.
      - 0
      - 780,226
      - route-26.rst
+   * - first-150
+     - release 1.1's final layout (eco-9) timed at 6.66 ns with sign-off's extraction, by class
+     - -0.137
+     -
+     - 0.074 (fast)
+     -
+     - 0
+     - 780,226
+     - first-150.rst
+   * - route-27
+     - make eco at 6.66 ns, read registers beside their SRAM pins; final report of the base layout, ECO converged on eco2
+     - +0.002
+     - 0.000
+     - 0.086 (fast)
+     - 0
+     - 0
+     -
+     - route-27.rst
+   * - route-28
+     - as route-27 with the butterfly's differences ahead of its input register; final report of the base layout
+     - +0.062
+     - 0.000
+     - 0.066 (fast)
+     - 0
+     - 0
+     -
+     - route-28.rst
 
 .. image:: route.png
 
