@@ -17,7 +17,6 @@ foreach group $::sws_pins {
     }
     lappend placed $port
   }
-  set_io_pin_constraint -pin_names $ports -region [dict get $group region]
   puts "pins [dict get $group region]: [llength $ports] ports"
 }
 set all {}
@@ -29,4 +28,18 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set missing [lmap port $all {expr {$port in $placed ? [continue] : $port}}]
 if {[llength $missing]} {
   utl::error FLW 932 "ports in no pin group: $missing"
+}
+
+# Every pin stays where release 1.1 put it, so that the LEF's pins do not move when the netlist
+# changes. The pin placer then keeps them all, inside the ranges above (scripts/check_floorplan.py).
+source flow/pins.tcl
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM FIXED LOCKED COVER}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  utl::error FLW 933 "pins without a place in flow/pins.tcl: $unplaced"
 }
