@@ -81,3 +81,17 @@ Loop 4 gained 0.44 ns and loop 3 gave 2.98 ns of its 3.45 ns to the subtraction,
 select and the long wire from the read registers into the band. Every stage of the loop now has
 0.19 ns or more. The worst path is the write select's control: ``u_sequencer.early_load[3]``
 drives the data select of every W bank through repair's fanout trees of ``buf_1`` chains.
+
+Sign-off's extraction and the pins
+----------------------------------
+
+``signoff run signoff/sws_150.toml --only parasitics,slack,corners,electrical,clocks`` on the
+ECO's layout (round 1's, which converged in round 2 with two clock buffers) reads setup
+0.0596 ns at slow and hold 0.0658 ns at fast in ``func`` at 6.66 ns, within 1 ps of the flow's
+final report (0.059 and 0.066 ns), and passes its electrical and clock checks.
+
+The views built from that layout moved 144 pins: the butterfly change alters the placement
+that the pin placer follows, so pins took other places within their edge ranges, against the
+release's target of release 1.1's pin positions. Route-28 is therefore not a release layout,
+and its views were not committed. The flow now places every pin at release 1.1's position from
+``flow/pins.tcl`` (make pins-commit), and route-29 repeats route-28 with it.
