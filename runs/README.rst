@@ -633,9 +633,18 @@ are timed at the 143 MHz period (6.99 ns), and runs from first-150 on at the 150
      - 0
      -
      - route-27.rst
+   * - signoff-12
+     - signoff run sws_150.toml on route-27's ECO layout: 30 passed, record failed (no sws_150 row yet)
+     - +0.002
+     - 0.000
+     - 0.086 (fast)
+     -
+     - 0
+     - 786,366
+     - route-27.rst
    * - route-28
-     - as route-27 with the butterfly's differences ahead of its input register; final report of the base layout
-     - +0.062
+     - as route-27 with the butterfly's differences ahead of its input register; sign-off's extraction of the ECO layout (+0.390 at 6.99 ns); 144 pins moved
+     - +0.060
      - 0.000
      - 0.066 (fast)
      - 0

@@ -89,3 +89,29 @@ round 3 read none and converged, so the final layout is round 2's (``eco2``). Th
 clock-pin repair treats one pin at a time on a net that it has already changed, so a leaf whose
 pins all sit a picosecond over the target takes a round for each buffer. Sign-off holds clock
 pins to 150 ps at the typical corner.
+
+Sign-off at 150 MHz: signoff-12
+-------------------------------
+
+``make views`` and ``make views-commit`` in the same checkout, then ``signoff run
+signoff/sws_150.toml -j 7`` on the ECO's layout. 30 checks passed and one failed: ``record``,
+because ``runs/signoff.csv`` has no row for ``sws_150`` yet (a run with ``--record`` writes it),
+so the verdict is ``SIGNOFF FAIL``. The figures of the passing checks:
+
+.. code-block:: text
+
+    setup_slack_func_slow_1p08V_125C_ns=0.002062 hold_slack_func_fast_1p32V_m40C_ns=0.085743
+    setup_slack_shift_slow_1p08V_125C_ns=4.995793 period_ns=6.66
+    power_mw=46.407 clock_power_mw=8.743 ir_drop_pct=0.1227 placed_cells=53557
+    cell_area_um2=786366.4 drc_violations=0 router_violations=0 bench_row_cycles=28169
+    bench_sustained_words=60 lines_percent=98.6 branches_percent=97.5 mutants_percent=90
+
+LVS, DRC (main deck), antenna, routing, equivalence, the RTL match and the gate-level runs
+passed. The views' pin table equals release 1.1's. ``make check-clock-tree`` reads 1.967 to
+2.492 ns with 0.525 ns of skew at slow and 0.874 to 1.089 ns with 0.215 ns at fast: within the
+limits of 2.7 and 0.6 ns, but over the skew target of 0.45 ns at slow. ``make
+check-critical-paths`` passes at both periods in both modes; at 6.66 ns the hold enable has
+0.598 ns of setup at slow over its 64 endpoints, the SRAM enables included, and 0.173 ns of hold
+at fast (W1 ``A_MEN``), the twiddle 2.843 and 0.250 ns, the reference sample 4.857 and 0.165 ns.
+The 143 MHz grade was not signed off on this layout. These views were not committed, because
+route-28's butterfly change follows this layout.
