@@ -113,5 +113,6 @@ limits of 2.7 and 0.6 ns, but over the skew target of 0.45 ns at slow. ``make
 check-critical-paths`` passes at both periods in both modes; at 6.66 ns the hold enable has
 0.598 ns of setup at slow over its 64 endpoints, the SRAM enables included, and 0.173 ns of hold
 at fast (W1 ``A_MEN``), the twiddle 2.843 and 0.250 ns, the reference sample 4.857 and 0.165 ns.
-The 143 MHz grade was not signed off on this layout. These views were not committed, because
+The 143 MHz grade was not signed off on this layout; ``signoff run signoff/sws.toml --only
+parasitics,slack`` reads 0.332 ns of setup at 6.99 ns (0.193 ns on release 1.1). These views were not committed, because
 route-28's butterfly change follows this layout.
