@@ -389,25 +389,29 @@ the pins.
      - clears
    * - ``rst_n``
      - south edge, beside ``clk``
-     - 4 ``clk`` cycles (27.96 ns at 143 MHz), ``clk`` running
+     - 4 ``clk`` cycles (27.96 ns at 143 MHz), ``clk`` running, and
+       ``ring_clk`` running with a period of at most 1 us from the fall until
+       the next row starts
      - the ``clk`` domain. The ring keeps its settings.
    * - ``ring_rst_n``
      - north edge
      - 4 ``ring_clk`` cycles (200 ns at 20 MHz), ``ring_clk`` running
      - the ring. The core keeps its frames and results, and the next row waits
-       while the ring is in reset.
+       while the ring is in reset, unless the core had already loaded the
+       settings.
 
 Each length covers the two flops of the domain's reset synchronizer and the two
 of the handshake synchronizer that it clears, and gives every SRAM a clock edge
 with A_MEN low (specification, section Resets). The two resets need no order
-between them. Either can be asserted alone at any time, and both can be
-released in either order. The clocks must run through the low time, and
-``scan_mode`` and ``scan_en`` must be low when a reset is released, because
-under ``scan_mode`` each reset pin drives its registers directly and bypasses
-the synchronizer. The synchronizers are scan flops and shift with the chains,
-so after any scan operation both resets must be applied in ``func`` before
-functional use. What is seen at the ports around each reset is given in the
-interface specification, section Resets at the ports.
+between them. Either can be asserted alone at any time, and both can be released
+in either order, provided that ``ring_clk`` runs as the table above states after
+``rst_n`` falls (specification, section Resets). The clocks must run through the
+low time, and ``scan_mode`` and ``scan_en`` must be low when a reset is
+released, because under ``scan_mode`` each reset pin drives its registers
+directly and bypasses the synchronizer. The synchronizers are scan flops and
+shift with the chains, so after any scan operation both resets must be applied
+in ``func`` before functional use. What is seen at the ports around each reset
+is given in the interface specification, section Resets at the ports.
 
 Register ring
 =============
@@ -433,7 +437,8 @@ in each direction, without a hold check. The core runs one handshake before
 every row, and it takes at most 4 ``ring_clk`` periods and 4 ``clk`` cycles
 (specification, section Settings handshake). Rows start only while
 ``ring_clk`` runs and ``ring_rst_n`` is high, and a slower ``ring_clk``
-lengthens every row by its longer handshake.
+lengthens every row by its longer handshake. From the fall of ``rst_n`` until
+the next row starts its period must be at most 1 us (section Resets).
 
 Scan
 ====
@@ -806,8 +811,7 @@ Not checked
 - Flat timing of the block with the chip has not been run. The block is timed
   alone against its port budgets.
 - The capture mode is not timed.
-- Dynamic IR drop has not been analysed, and the block has no decap cells
-  (section Decoupling capacitance).
+- Dynamic IR drop has not been analysed (section Decoupling capacitance).
 - No antenna check across the block's pins has been run at the chip. The block's
   own antenna check passes (signoff-10), and the LEF states each pin's antenna
   data for the chip's router.
@@ -829,8 +833,7 @@ Open items
    * - power grid
      - The Metal5 stripes over the logic of the reviewed grid are not built
        (PDN-0179), so the Metal1 rails reach TopMetal1 only through the via
-       stacks under the straps and set the drop. The drop is 0.069% of the rail
-       (section Static IR drop).
+       stacks under the straps and set the drop (section Static IR drop).
    * - decoupling
      - The decap cells' capacitance has not been extracted, and the block's
        dynamic IR drop has not been analysed (section Decoupling capacitance).

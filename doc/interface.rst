@@ -214,11 +214,13 @@ accepted beat is ever lost.
 The row start is the ``clk`` edge at which the row engine leaves idle. It needs
 a complete frame in the buffer, the end of the previous row's correlation, the
 end of this row's settings handshake and the hold enable low. The buffer frees
-exactly 520 edges after the row start: ``s_axis_tready`` is high after edge
+520 edges after the row start, later by each cycle in which the hold enable
+stops the load pass: with no such cycle, ``s_axis_tready`` is high after edge
 r+520 when the row starts at edge r, and a beat presented then is accepted at
 edge r+521. When the skid register holds a beat, that beat is written in the
 cycle after edge r+520 and ``s_axis_tready`` rises one edge later, after edge
-r+521. The figures below assume an empty skid register.
+r+521. The figures below assume an empty skid register and no hold during the
+load pass.
 
 .. list-table:: Buffer release
    :header-rows: 1
@@ -285,12 +287,13 @@ from position p to p+2 in the direction of propagation.
 Backpressure
 ------------
 
-While ``m_axis_tready`` is low, results queue in the output stream. When its
-queue has room for one more result, the row engine stops at the next cycle and
-stays stopped until a beat leaves. No result is lost, duplicated or reordered,
-and the row takes longer by the stalled cycles. The input stream keeps
-accepting beats until the input buffer is full. With ``m_axis_tready`` held
-high, a row takes no more than the row limit of the specification.
+While ``m_axis_tready`` is low, results queue in the output stream. The queue
+holds three results, the output register included. While it holds two, the row
+engine stops at the next cycle, and it stays stopped until a beat leaves. No
+result is lost, duplicated or reordered, and the row takes longer by the stalled
+cycles. The input stream keeps accepting beats until the input buffer is full.
+With ``m_axis_tready`` held high, a row takes no more than the row limit of the
+specification.
 
 Register ring
 =============
@@ -476,14 +479,16 @@ Requests that meet
        left before the reset stays sent.
    * - ``rst_n`` against ring traffic
      - the ring's access and settings are kept. The next row takes a fresh
-       snapshot.
+       snapshot while ``ring_clk`` runs as the specification requires from the
+       reset until that row starts (section Resets).
    * - ``ring_rst_n`` against ring traffic
      - a write in progress and earlier written settings are lost. A read in
        progress returns zeros.
    * - ``ring_rst_n`` against a row start
      - the row takes either the snapshot taken before the reset or, after the
        ring leaves reset, one of the settings it then holds. The row start
-       waits while the ring is in reset.
+       waits while the ring is in reset, unless the core had already loaded
+       the settings.
    * - ``ring_rst_n`` against stream traffic
      - nothing is lost. A row in flight keeps its settings.
    * - both resets together

@@ -733,7 +733,8 @@ exception.
 The input stream and its writes into I0 and I1, the output stream, the ring, the
 settings handshake and the hold register itself are never held. An input beat
 accepted while the engine is held is therefore always written. The output
-stream raises its almost-full flag while it still has room for one more result,
+stream, whose queue holds three results with its output register, raises its
+almost-full flag while it holds two and still has room for one more result,
 because a result can leave compounding in the cycle in which the hold register
 is being set.
 
@@ -822,15 +823,22 @@ every datapath value is qualified by a control register.
 
 After a core reset the input counts the next accepted beat as beat 0, so the
 rest of a frame that was cut ends with an early TLAST and is dropped. The
-request stays low until a complete frame has arrived, at least 512 cycles, which
-is far longer than the two ``ring_clk`` periods that the ring needs to see it
-fall, so the next handshake starts with both sides idle.
+request stays low until a complete frame has arrived, at the earliest 521
+``clk`` cycles after ``rst_n`` falls (3.47 us at 6.66 ns). A handshake that the
+reset cut ends only when the ring's request synchronizer samples the request
+low: the ring's acknowledge falls by the third ``ring_clk`` edge after the fall,
+and the core sees that two ``clk`` cycles later. From the fall of ``rst_n`` until
+the next row starts, ``ring_clk`` must therefore run with a period of at most
+1 us, so that the next handshake starts with both sides idle and the row takes a
+fresh snapshot. With a period over about 1.7 us, or ``ring_clk`` stopped, the
+row can take the cut handshake's snapshot, and over about 1.15 us the buffer is
+released late.
 
 A ring reset drops the acknowledge at once. If the core's acknowledge
 synchronizer had already passed the acknowledge, the core loads the snapshot
 taken before the reset, which is complete and stable. Otherwise the request
-stays high, and once the ring leaves reset it answers with a snapshot of what it
-then holds. The row is delayed for as long as the ring stays in reset.
+stays high, the row waits while the ring is in reset, and once the ring leaves
+reset it answers with a snapshot of what it then holds.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -840,11 +848,14 @@ then holds. The row is delayed for as long as the ring stays in reset.
      - minimum low time
      - reason
    * - ``rst_n``
-     - 4 ``clk`` cycles, clock running
+     - 4 ``clk`` cycles, clock running; ``ring_clk`` at a period of at most
+       1 us from the fall until the next row starts
      - two edges for the two flops of the reset synchronizer and two for the
        two flops of the acknowledge synchronizer that it clears, so both hold
        their reset value on a running clock before release, and every SRAM sees
-       an edge with A_MEN low, which ends an access that the reset cut
+       an edge with A_MEN low, which ends an access that the reset cut. The
+       ``ring_clk`` bound lets the ring end a handshake that the reset cut
+       (above).
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles, clock running
      - the same for the ring's reset synchronizer and its request
@@ -1352,8 +1363,7 @@ Each change below was called for by a sign-off or flow report of a routed run
        by 0.463 ns after global-route repair, while the stage before it, read
        register to lane input, kept 3.86 ns at placement (``runs/route-27.rst``)
 
-The engine-idle buffer release of the interface specification (section Input
-buffer) moves one edge later with the write register. Row cycles are unchanged
+Row cycles are unchanged
 at 28,169 (bench test=workload).
 
 RTL freeze
