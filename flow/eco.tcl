@@ -127,8 +127,32 @@ foreach net [[ord::get_db_block] getNets] {
     incr wide_clock_nets
   }
 }
-puts "eco kit limits: slew_violations $kit_slew_violations clock_nets_over_fanout $wide_clock_nets"
+
+# The Liberty views hold each output of the block to the block's own transition limit, the flow's,
+# so the output ports keep that limit at slow with the flow's loads on them, while every other pin
+# is held to the kit's. The ports over it come from the timer's own slew checks.
+set output_slew_limit $::flow_max_transition
+set_max_transition $output_slew_limit [all_outputs]
+proc outputs_over_slew {} {
+  tee -variable report -quiet {report_check_types -max_slew -violators -corner slow}
+  set lines [lsearch -all -inline [split $report "\n"] {*(VIOLATED)*}]
+  set ports {}
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)\s*$} $line whole name]} {
+      error "eco: unreadable slew check: $line"
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1 && [get_property $port direction] eq "output"} {
+      lappend ports $name
+    }
+  }
+  return $ports
+}
+set slow_outputs [outputs_over_slew]
+puts "eco kit limits: slew_violations $kit_slew_violations clock_nets_over_fanout $wide_clock_nets\
+  outputs_over_slew [llength $slow_outputs] (limit $output_slew_limit ns)"
 if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $kit_slew_violations == 0
+    && [llength $slow_outputs] == 0
     && [sta::max_capacitance_violation_count] == 0 && $slow_clock_pins == 0 && $wide_clock_nets == 0
     && [llength $source_markers] == 0} {
   puts "eco converged: nothing to mend"
@@ -217,6 +241,29 @@ foreach net [$block getNets] {
   incr wire_buffers
 }
 
+# An output port over its limit has its driver take the next larger cell of its footprint until the
+# port meets the limit.
+foreach name $slow_outputs {
+  set net [[$block findBTerm $name] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  while {$name in [outputs_over_slew]} {
+    set larger [expr {$driver eq "" || [[$driver getInst] isBlock] ? ""
+                      : [next_larger_cell [[[$driver getInst] getMaster] getName]]}]
+    if {$larger eq ""} {
+      puts "eco unmended: output $name misses its slew limit and its driver has no larger cell"
+      break
+    }
+    replace_cell [[$driver getInst] getName] $larger
+    puts "eco output $name: [[$driver getInst] getName] now $larger"
+    incr upsized_drivers
+  }
+}
+
 # clock pins over the limit get a buffer of their own beside the register, because their drivers
 # are already the kit's largest buffer and the slew comes from the wire
 set clock_buffers 0
@@ -284,6 +331,7 @@ if {[worst_slack -min] < 0} {
   repair_timing -hold -hold_margin 0.08 -match_cell_footprint -verbose
 }
 timing_summary "after repair, before routing" $clock_slew_limit
+puts "eco outputs over the slew limit after repair: [llength [outputs_over_slew]]"
 report_check_types -max_capacitance -max_slew -violators -corner slow
 
 # only new and resized cells move
