@@ -651,6 +651,33 @@ are timed at the 143 MHz period (6.99 ns), and runs from first-150 on at the 150
      - 0
      -
      - route-28.rst
+   * - route-30
+     - route-28 with every pin at release 1.1's position and the ECO holding outputs to 1.0 ns; final report of the ECO layout (eco3)
+     - +0.051
+     - 0.000
+     - 0.077 (fast)
+     - 0
+     - 0
+     - 780,696
+     - route-30.rst
+   * - signoff-13
+     - signoff run sws_150.toml --record on route-30: SIGNOFF PASS, 30 passed
+     - +0.051
+     - 0.000
+     - 0.077 (fast)
+     -
+     - 0
+     - 780,696
+     - route-30.rst
+   * - signoff-14
+     - signoff run sws.toml --record on route-30 at 6.99 ns: SIGNOFF PASS, 30 passed
+     - +0.381
+     - 0.000
+     - 0.077 (fast)
+     -
+     - 0
+     - 780,696
+     - route-30.rst
 
 .. image:: route.png
 
@@ -658,7 +685,8 @@ are timed at the 143 MHz period (6.99 ns), and runs from first-150 on at the 150
 ``flow/route_image.tcl`` and reduced to 64 colours by ImageMagick's ``convert -colors 64``.
 ``route-20.png`` is route-20's routed layout, which route-22 and route-23 reproduced (release 1.0
 and 1.0.1), written the same way. ``place.png`` is the placement of place-7. ``route-25.png`` is
-route-25's base layout before its ECO, written the same way.
+route-25's base layout before its ECO, written the same way. ``route-30.png`` is route-30's
+final layout (eco3), written the same way.
 
 ``cell-breakdown.rst`` is not a flow run. It counts the placed cells of eco-2, route-20 and route-25 by
 origin with ``make cell-breakdown``. ``decap.rst`` traces the M1.b fault of decap cells on route-23's
