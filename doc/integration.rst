@@ -14,9 +14,14 @@ The block is signed off. Release 1.1 keeps the function, the pins, the outline
 and the macro placement of release 1.0.1, with a clock tree built from its
 sinks, shared tie cells and decap cells in the rows. Its layout is that of run
 eco-9, signed off in signoff-10, and its release run route-26, built by
-``make signoff`` from a clean checkout, reproduced it byte for byte,
-so the layout's and the views' figures below are those of eco-9 and signoff-10.
-Each table names the run or command behind its figures. A figure that depends
+``make signoff`` from a clean checkout, reproduced it byte for byte. Release
+1.2, in progress, keeps the function, the pins, the outline and the macro
+placement, is implemented at 6.66 ns (150 MHz) and is signed off at both
+grades on the layout of run route-30: at 150 MHz in signoff-13 and at 143 MHz
+in signoff-14. The views in ``views/`` are route-30's, and so are the layout's
+and the views' figures below, except where a row or sentence names eco-9 or
+signoff-10, which are release 1.1's. Release 1.1's views are those of its
+commit, ad0a9f2. Each table names the run or command behind its figures. A figure that depends
 on the layout stands in one table row only, so that it is refreshed from a new
 layout by editing that row.
 
@@ -32,21 +37,21 @@ Outline and layers
      - source
    * - die
      - 1,914.24 x 1,285.20 um, rectangle, origin at the lower left corner
-     - LEF ``SIZE``, make views-commit on eco-9
+     - LEF ``SIZE``, make views-commit on route-30
    * - core
      - 1,894.08 x 1,262.52 um, from (10.08, 11.34) to (1,904.16, 1,273.86) um
-     - eco-9 database
+     - route-30 database
    * - layers used
      - Metal1 to TopMetal1. Signals are routed on Metal2 to TopMetal1, and the
        supply pins are on TopMetal1.
-     - flow settings, routing check of signoff-10
+     - flow settings, routing check of signoff-14
    * - TopMetal2
      - no shape of the block, free for the chip grid and chip routing
-     - signoff-10 (0 um of wire)
+     - signoff-14 (0 um of wire)
    * - LEF obstructions
      - the whole die on each of Metal1 to TopMetal1, less each pin shape grown by
        its layer's spacing
-     - make views-commit on eco-9
+     - make views-commit on route-30
 
 The outline is fixed at RTL freeze (specification, section Outline). The chip
 can route over the block on TopMetal2 only.
@@ -167,15 +172,17 @@ with the block's pins, and loaded the grid with the power of the workload below.
      - 0.901 mV
      - 0.075%
      - 2.5%
-     - clock mid buffer ``clk_mid_65`` at (1,286.6, 355.8) um
+     - clock root buffer ``clk_root_25`` at (390.0, 612.9) um
    * - VSS
      - 425
-     - 0.546 mV
-     - 0.046%
-     - 1.5%
-     - clock mid buffer ``clk_mid_98`` at (1,027.4, 835.0) um
+     - 0.588 mV
+     - 0.049%
+     - 1.6%
+     - repair buffer ``wire6194`` at (663.2, 940.8) um
 
-The figures come from sign-off's ir check in signoff-10. The Metal1 rails set
+The figures come from sign-off's ir check in signoff-14, at 6.99 ns. At
+6.66 ns (signoff-13) the workload draws more and the drop reads 0.945 mV
+(0.079%) on VDD and 0.617 mV (0.051%) on VSS, at the same two cells. The Metal1 rails set
 the drop, because they carry each cell's current along up to half a strap pitch
 (37.8 um) to the nearest via stack under a strap.
 
@@ -185,47 +192,50 @@ Workload power
 Sign-off's power check simulates the testbench's workload run
 (``test=workload``, two rows, 59,056 ``clk`` cycles with ``clk`` at 6.99 ns and
 ``ring_clk`` at 50 ns) on the final netlist and reads its activity, annotated
-on every one of 171,157 pins, at the typical corner (1.2 V, 25 C).
+on every one of 169,659 pins, at the typical corner (1.2 V, 25 C).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 30
 
    * - group
+     - route-30
      - release 1.1
-     - release 1.0.1
      - source
    * - total
+     - 44.41 mW
      - 43.97 mW
-     - 66.43 mW
-     - signoff-10, signoff-8
+     - signoff-14, signoff-10
    * - clock network, its buffers and clock gates
+     - 8.66 mW
      - 8.39 mW
-     - 30.49 mW
-     - signoff-10, signoff-8
+     - signoff-14, signoff-10
    * - sequential
+     - 18.94 mW
      - 18.29 mW
-     - 18.57 mW
-     - signoff-10, signoff-8
+     - signoff-14, signoff-10
    * - combinational
+     - 8.47 mW
      - 8.91 mW
-     - 8.98 mW
-     - signoff-10, signoff-8
+     - signoff-14, signoff-10
    * - SRAMs
+     - 8.34 mW
      - 8.38 mW
-     - 8.39 mW
-     - signoff-10, signoff-8
+     - signoff-14, signoff-10
    * - leakage, in the groups above
+     - 0.060 mW
      - 0.058 mW
-     - 0.015 mW
-     - signoff-10, signoff-8
+     - signoff-14, signoff-10
 
-The clock gates hold off 46.0% of the ``clk`` edges of the flops in this run
-(``scripts/clock_gating.py`` on signoff-10), as in release 1.0.1. The clock
-network's share fell from 46% to 19% with the tree built from its sinks
-(specification, section Clock tree). The leakage
-rose with the 64,042 decap cells, which take 0.047 mW of the 0.058 mW
-(``power/instances.tsv`` of signoff-10). The
+The same run at 6.66 ns (signoff-13) reads 46.60 mW, of which the clock
+network 9.09 mW. The clock gates held off 46.0% of the ``clk`` edges of the
+flops in this run on release 1.1 (``scripts/clock_gating.py`` on signoff-10),
+as in release 1.0.1; the script stops on route-30's netlist, whose clock nets
+reach antenna diodes that its trace does not expect, so the share was not
+measured on route-30. The clock network's share fell from 46% to 19% with the
+tree built from its sinks in release 1.1 (specification, section Clock tree).
+The 65,569 decap cells take 0.048 mW of the 0.060 mW of leakage
+(``power/instances.tsv`` of signoff-14). The
 simulation has no cell delays, so glitch power is left out, and the output
 stream was never held long enough to raise the hold enable.
 
@@ -247,14 +257,14 @@ no decap cell fits take ``sg13g2_fill_1`` and ``sg13g2_fill_2``.
      - value
      - source
    * - decap cells
-     - 64,042
-     - eco-9, ``FLW-0901`` in the ECO's log
+     - 65,569
+     - route-30, ``FLW-0901`` in the ECO's log
    * - their area
-     - 756,971 um2
-     - eco-9
+     - 776,806 um2
+     - route-30
    * - share of the row area free of placed cells
-     - 84.3% (of 897,575 um2)
-     - eco-9
+     - 86.6% (of 897,105 um2)
+     - route-30
 
 Release 1.0 had no decap cells, because they broke the Metal1 spacing rule M1.b
 next to some cells. Placed before detailed routing, so that the router keeps
@@ -311,21 +321,23 @@ insertion delay and 0.6 ns of skew over every ``clk`` sink.
      - skew
      - source
    * - slow, 1.08 V, 125 C
-     - 1.945 ns
-     - 2.304 ns
-     - 2.125 ns
-     - 0.359 ns
-     - eco-9
+     - 1.975 ns
+     - 2.491 ns
+     - 2.174 ns
+     - 0.517 ns
+     - route-30
    * - fast, 1.32 V, -40 C
-     - 0.857 ns
-     - 1.036 ns
-     - 0.935 ns
-     - 0.179 ns
-     - eco-9
+     - 0.869 ns
+     - 1.110 ns
+     - 0.960 ns
+     - 0.241 ns
+     - route-30
 
 The figures are the late arrivals of the rising edge at each sink, from
-``make check-clock-tree`` on eco-9 with the flow's final extraction at each
-corner, which carries sign-off's capacitance scaling.
+``make check-clock-tree`` on route-30 with the flow's final extraction at each
+corner, which carries sign-off's capacitance scaling. The skew at slow is within
+the 0.6 ns limit but over the specification's 0.45 ns target; the latest sinks
+are W1's write-data registers.
 They carry the constraints' 5% late derate and the ``sg13g2_buf_4`` at the pin,
 so they read 5% above the mean arrival of the next table.
 
@@ -349,24 +361,24 @@ register within 0.5 ns of the mean for ``clk`` and 1.5 ns for ``ring_clk`` in
      - source
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 2.023 ns
-     - 0.111 ns
-     - signoff-10
+     - 2.071 ns
+     - 0.288 ns
+     - signoff-14
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 0.891 ns
-     - 0.046 ns
-     - signoff-10
+     - 0.915 ns
+     - 0.138 ns
+     - signoff-14
    * - ``ring_clk``
      - slow, 1.08 V, 125 C
-     - 0.529 ns
-     - 0.009 ns
-     - signoff-10
+     - 0.474 ns
+     - 0.007 ns
+     - signoff-14
    * - ``ring_clk``
      - fast, 1.32 V, -40 C
-     - 0.225 ns
-     - 0.009 ns
-     - signoff-10
+     - 0.207 ns
+     - 0.006 ns
+     - signoff-14
 
 Resets
 ======
@@ -486,28 +498,28 @@ chain 8. Both reset pins must be held high while the chains shift, because under
      - ``clk``
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 590
-     - eco-9
+     - 597
+     - route-30
    * - 1 to 7
      - ``clk``
      - ``scan_in[1]`` to ``scan_in[7]``
      - ``scan_out[1]`` to ``scan_out[7]``
-     - 592 each
-     - eco-9
+     - 601 each
+     - route-30
    * - 8
      - ``ring_clk``
      - ``scan_in[8]``
      - ``scan_out[8]``
      - 73
-     - eco-9
+     - route-30
    * - all
      -
      -
      -
-     - 4,807
-     - eco-9
+     - 4,877
+     - route-30
 
-The lengths are counted on the eco-9 database by ``scripts/scan_shift.tcl``,
+The lengths are counted on the route-30 database by ``scripts/scan_shift.tcl``,
 the chain tracer of ``make check-scan``, whose shift simulation passes on all
 nine chains of that netlist. No chain inverts between its input and its output,
 no chain crosses a clock, no lockup latch is used and no chain ends on the first
@@ -521,7 +533,7 @@ Throughput and backpressure
 Two runs of the testbench hold the row throughput and the streams' behaviour
 under backpressure. Each compares every result word, all 64 bits of each of the
 30 beats of a row, with the reference model. The figures come from the bench
-check of signoff-10, which runs them on the RTL, and its gatesim check runs both
+check of signoff-14, which runs them on the RTL, and its gatesim check runs both
 again on the final netlist.
 
 .. list-table::
@@ -555,22 +567,22 @@ Timing
      - value
      - source
    * - setup WNS, slow corner, ``func``
-     - 0.193 ns, no endpoint below 0
-     - signoff-10
+     - 0.381 ns, no endpoint below 0
+     - signoff-14
    * - setup WNS, slow corner, ``shift``
-     - 5.518 ns
-     - signoff-10
+     - 5.472 ns
+     - signoff-14
    * - hold WNS, slow and fast corners, both modes
-     - 0.229 ns and 0.074 ns
-     - signoff-10
+     - 0.252 ns and 0.077 ns
+     - signoff-14
    * - hold at the SRAM inputs, slow and fast corners, both modes
-     - 0.229 ns and 0.074 ns (W2 ``A_DIN[2]``), no pin below 0
-     - signoff-10, ``flow/sram_pin_report.tcl``
+     - 0.252 ns and 0.077 ns (W3 ``A_DIN[31]``), no pin below 0
+     - signoff-14, ``flow/sram_pin_report.tcl``
 
 The hold-enable, twiddle and reference-sample paths close as single-cycle paths. No
 multicycle or false-path exception covers any of their endpoints, and the check
 fails when one does (``make check-critical-paths-selftest``). Their worst slack
-on eco-9, with propagated clocks and the flow's final extraction at each
+on route-30, with propagated clocks and the flow's final extraction at each
 corner, is the same in ``func`` and ``shift`` for hold. In ``shift`` the 40 ns
 period leaves every setup slack above 33 ns.
 
@@ -583,33 +595,34 @@ period leaves every setup slack above 33 ns.
      - hold, slow
      - setup, fast
      - hold, fast
-   * - hold enable (``u_sequencer.hold`` to 52 clock-gate enables)
-     - 1.159 ns
-     - 1.593 ns
-     - 4.604 ns
-     - 0.592 ns
+   * - hold enable (``u_sequencer.hold`` to 52 clock-gate enables and the 12
+       SRAM enables)
+     - 2.193 ns
+     - 0.994 ns
+     - 4.987 ns
+     - 0.363 ns
    * - twiddle (64 twiddle registers of both butterfly lanes)
-     - 3.029 ns
-     - 0.941 ns
-     - 5.349 ns
-     - 0.300 ns
+     - 3.082 ns
+     - 0.854 ns
+     - 5.359 ns
+     - 0.297 ns
    * - reference sample (48 lane reference inputs)
-     - 5.259 ns
-     - 0.476 ns
-     - 6.168 ns
-     - 0.161 ns
+     - 5.208 ns
+     - 0.460 ns
+     - 6.146 ns
+     - 0.133 ns
 
-The figures come from ``make check-critical-paths`` on eco-9.
+The figures come from ``make check-critical-paths`` on route-30.
 
 Sign-off times both modes at the slow and fast corners with its own extraction
 and the constraints' 5% derates.
 
-The figures above are release 1.1's, at 6.99 ns. At 6.66 ns, the 150 MHz
-grade, release 1.1's layout misses setup by 0.137 ns on the SRAM reads
-(``runs/first-150.rst``). Release 1.2's layout is implemented at 6.66 ns and
-signed off at both periods. Its figures follow that sign-off; on route-28's
-base layout the flow's extraction reads 0.062 ns of setup at 6.66 ns and 0.066 ns
-of hold at fast (``runs/route-28.rst``).
+The figures above are at 6.99 ns, the 143 MHz grade. At 6.66 ns, the 150 MHz
+grade, route-30 reads 0.051 ns of setup at slow in ``func``, 5.142 ns in
+``shift``, and the same hold (signoff-13), and the three paths have 1.863,
+2.752 and 4.878 ns of setup at slow (``make check-critical-paths``). Release
+1.1's layout misses 6.66 ns by 0.137 ns on the SRAM reads
+(``runs/first-150.rst``).
 
 Views
 =====
@@ -658,8 +671,7 @@ the bounds that follow it, the reset pin's and the crossings' maximum delays,
 which are one functional period. The port budgets in nanoseconds, the LEF, the
 Liberty views, the netlist and the SPEF are the same for both grades, because
 the block's port timing does not depend on the period. The views committed in
-``views/`` are still release 1.1's, for 143 MHz, until release 1.2's layout is
-signed off.
+``views/`` are route-30's, whose layout is signed off at both grades.
 
 Liberty
 -------
@@ -722,19 +734,19 @@ wire capacitance in the block.
      - output ``max_capacitance``
      - leakage (``cell_leakage_power``)
    * - slow, 1.08 V, 125 C
-     - 0.100 to 0.300 pF
-     - 68.10 uW in ``func``, 68.01 uW in ``shift``
+     - 0.107 to 0.300 pF
+     - 68.38 uW in ``func``, 68.26 uW in ``shift``
    * - fast, 1.32 V, -40 C
      - 0.300 pF on every output
-     - 199.52 uW in ``func``, 199.48 uW in ``shift``
+     - 204.36 uW in ``func``, 204.32 uW in ``shift``
 
-The figures come from the views of eco-9 (``make views-commit``), which are
-the committed views of release 1.1. The leakage is that of the final layout at
+The figures come from the views of route-30 (``make views-commit``), which are
+the committed views. The leakage is that of the final layout at
 the timer's default state probabilities. At the fast corner it is six times
 release 1.0.1's (32.43 uW), because the kit's Liberty gives each
-``sg13g2_decap_8`` 2,937 pW there (197 pW at slow), and the rows hold 64,042
+``sg13g2_decap_8`` 2,937 pW there (197 pW at slow), and the rows hold 65,569
 decap cells. The dynamic power is not in the views. The workload figure of
-section Workload power, 43.97 mW at typical, is the one to budget, and its
+section Workload power, 44.41 mW at typical and 6.99 ns, is the one to budget, and its
 activity comes from the testbench's workload run simulated on the final
 netlist.
 
@@ -748,8 +760,8 @@ cell input on the pin's net, from the cells' own abstracts), ``ANTENNADIFFAREA``
 and ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` for each layer of
 the block's own wire from the pin to its cells. A zero area is left out, as in
 the kit's own abstracts. The largest areas are 1.45 um2 of gate on ``clk``,
-2.02 um2 of diffusion on ``ring_rst_n`` and 181.6 um2 of Metal4 on
-``scan_out[1]``.
+4.03 um2 of diffusion on ``scan_mode`` and 180.0 um2 of Metal4 on
+``scan_out[2]``.
 
 The obstructions cover Metal1 to TopMetal1 over the whole die except around
 each pin shape, where the pin's layer is cut back by that layer's spacing at
@@ -777,8 +789,8 @@ obstruction over a pin, a setup table 0.1 ns off, OpenSTA's own model of the
 block without the derates (``write_timing_model``), and VDD written as a
 signal pin.
 
-``make views-commit`` copies the LEF and Liberty views into ``views/`` and
-regenerates the pin table of section Pins. Sign-off's rebuilt check holds the
+``make views-commit`` copies the LEF, the Liberty views and each grade's
+hand-off SDC into ``views/`` and regenerates the pin table of section Pins. Sign-off's rebuilt check holds the
 committed views to a fresh build.
 
 Limits of the views
@@ -813,7 +825,7 @@ Not checked
 - The capture mode is not timed.
 - Dynamic IR drop has not been analysed (section Decoupling capacitance).
 - No antenna check across the block's pins has been run at the chip. The block's
-  own antenna check passes (signoff-10), and the LEF states each pin's antenna
+  own antenna check passes (signoff-13, signoff-14), and the LEF states each pin's antenna
   data for the chip's router.
 - The hand-off SDC resolves each budget's reference register at the slow corner.
   At the fast corner sign-off picked another register on eco-2 (signoff-6), and
